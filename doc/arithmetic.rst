@@ -80,7 +80,7 @@ shift ``shift`` of 5 bits. For grid point ``p`` = 0..2047 the phase is
     P[3] unchanged
 
 Width of the differences. An error in ``P[3]`` reaches the phase multiplied by
-``C(2047, 3) = 1.43e9``. Half an LSB of 44 bits gives ``8.1e-5`` turns, well
+``C(2047, 3) = 1.43e9``. Half an LSB of 44 bits gives ``4.1e-5`` turns, well
 under one step of the 1,024-point sine table (``9.8e-4`` turns).
 
 Each grid word ``a`` becomes a complex value::

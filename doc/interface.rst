@@ -36,8 +36,17 @@ synchronizer. ``hresetn`` is used directly by the AHB slave, so a transfer in
 the first cycle after ``hresetn`` rises is accepted.
 
 Each reset must be held low for at least 60 ns (three ``hclk`` periods), so
-that the other domain sees it through its synchronizer. The derivation is in
-the Resets section below.
+that the other domain sees it through its synchronizer. The specification
+derives this figure in its section on the minimum reset length.
+
+A core reset alone clears the sequencer, both bank sets (which are cleared
+again before any sweep is accepted), the register file and every pipeline in
+the core domain. Bins in flight are lost, and ``bin_valid`` falls at once.
+The AHB slave sees the core reset through a reset synchronizer clocked by
+``hclk``: an access that meets it gets ERROR, and so does any access that
+starts before the synchronizer releases, two ``hclk`` edges after ``rst_n``
+rises. A fabric reset alone clears only the AHB slave and its half of the
+handshake. Register contents and the core's work are kept.
 
 Sample port
 -----------
@@ -70,7 +79,8 @@ initial clear has finished, and a bank set is FREE. Otherwise it is dropped
 whole: ``STATUS.DROP_BUSY`` is set and ``SWEEPS_DROPPED`` counts it. With
 ``CTRL.ENABLE`` at 0, ``smp_start`` is ignored and nothing is counted.
 
-A new ``smp_start`` before the 1,024th sample ends the current sweep early.
+A new ``smp_start`` before the 1,024th sample ends the current sweep early,
+whatever the value of ``CTRL.ENABLE``.
 The short sweep is dropped, ``STATUS.DROP_SHORT`` is set and
 ``SWEEPS_DROPPED`` counts it. Its set is cleared (512 cycles) and then FREE
 again. The new ``smp_start`` is judged for acceptance as usual, in the same
@@ -102,9 +112,9 @@ Bin port
 A pair moves on every rising edge of ``clk`` with ``bin_valid`` and
 ``bin_ready`` both high. While ``bin_valid`` is high and ``bin_ready`` low,
 ``bin_data`` and ``bin_last`` hold. ``bin_valid`` never falls without a
-transfer. Each A-scan is 512 pairs in order of bin number, and A-scans leave
-in the order of their sweeps. With ``bin_ready`` held high the block sends
-one pair every cycle of its output stage. ``bin_ready`` may fall in any cycle,
+transfer, except at a core reset. Each A-scan is 512 pairs in order of bin
+number, and A-scans leave in the order of their sweeps. With ``bin_ready``
+held high the block sends one pair every cycle of its output stage. ``bin_ready`` may fall in any cycle,
 including the one in which the last pair leaves; the next A-scan then waits.
 
 The latency of an A-scan is counted from the cycle of its sweep's last
@@ -162,6 +172,31 @@ Every register access is made in the core domain through a four-phase
 request and acknowledge handshake. The address, write data and direction are
 held in registers without reset while the request is high, and the core takes
 them as one bundle when it sees the request rise.
+
+Test port
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``scan_en``
+     - in
+     - Shift enable of every scan chain, and test enable of every clock gate
+   * - ``test_mode``
+     - in
+     - Bypasses the core reset synchronizer; 1 in the ``shift`` mode
+   * - ``scan_in[7:0]``
+     - in
+     - Chain inputs; chains 0 to 6 shift on ``clk``, chain 7 on ``hclk``
+   * - ``scan_out[7:0]``
+     - out
+     - Chain outputs
+
+Both are 0 in functional operation. The SRAMs are held idle while
+``scan_en`` is 1 and are not covered by scan.
 
 Registers
 ---------
@@ -249,8 +284,9 @@ to read-only registers are ignored, with OKAY.
      - 0
      - Staged right shift of the grid words, bits 4:0
 
-Set state codes are 0 INIT, 1 FREE, 2 GRIDDING, 3 FULL and 4 PROCESSING. The
-counters wrap at ``2**32``.
+Set state codes are 0 INIT, 1 FREE, 2 GRIDDING, 3 FULL and 4 PROCESSING. A
+set that is being cleared, after reset or after a short sweep, shows INIT.
+The counters wrap at ``2**32``.
 
 Staging and commit
 ------------------
@@ -301,8 +337,9 @@ Where requests meet
    * - First transfer after ``hresetn`` rises
      - Accepted and completed normally
    * - First transfer after the core leaves reset
-     - Completed normally; a request that was high through the reset is
-       ignored until it has been seen low
+     - ERROR until the slave's reset synchronizer releases, two ``hclk``
+       edges after ``rst_n`` rises, then completed normally. A request that
+       was high through the reset is ignored until it has been seen low.
    * - Read and write of one bank address in one cycle (gridding)
      - The read data is taken from the in-flight write, never from the
        macro

@@ -1,0 +1,29 @@
+SHELL := /bin/bash
+TOP := redwing_nufft
+CONFIG := signoff/$(TOP).toml
+PYTHON ?= python3
+CORES ?= 8
+
+.PHONY: test function model-test cases early floorplan-check signoff views clean
+
+# CI
+test: function model-test place early floorplan-check
+
+function:
+	signoff run $(CONFIG) -j $(CORES) --only lock,design,bench --out build/signoff/function
+
+model-test:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+early: place
+	signoff run $(CONFIG) -j $(CORES) --early $(PLACED_ODB) --out build/signoff/early
+
+# VECTORS
+cases:
+	$(PYTHON) model/gen_tables.py
+	$(PYTHON) model/gen_cases.py
+
+clean:
+	rm -rf build/flow build/signoff
+
+include flow/flow.mk

@@ -1,0 +1,141 @@
+Design review
+=============
+
+The specification was reviewed against the requirements alone before design
+work began, by reviewers who had no part in writing it. They worked concrete
+cases through it, recomputed its budgets and reported only faults that they
+could show with a failing case (R1 to R11). A second reading of the
+specification against the requirements gave four more cases (S1 to S4). All
+fixes below are in the specification.
+
+The reviewers found these parts sound: the gridding bank map, forwarding depth
+in both sweep directions, the in-place dispersion remap, four banks for each
+butterfly and output pair, the fused radix-2 step, clear-on-read of the whole
+set, the floorplan fit at 0.35, 0.5 and 0.7 mm2 of standard cells, pins per
+edge, the SRAM read path with the early SRAM clock, the accumulate loop and
+band-to-column transport in one registered cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With ``bin_ready`` only in a port flop, a pair shown with ready high
+       cannot be replaced at the next edge, so a sink that holds ready takes it
+       twice, or valid drops every other cycle (latency 8,334 cycles at
+       ``LANES`` = 1). On AHB the first ``hreadyout`` is due before a
+       registered ``hsel`` exists, so IDLE and wrong sizes cannot be answered.
+     - High
+     - ``bin_ready`` drives the output register and skid buffer enables
+       directly (3.76 ns). ``hsel``, ``htrans``, ``hready`` and ``hsize`` are
+       decoded into the ``hreadyout`` and ``hresp`` flops (10.4 ns).
+     - Bench runs ``ready`` and ``ahb``, port budgets in routed timing
+   * - R2
+     - Behind a reset synchronizer the slave is still in reset when the master
+       sends its first write after ``hresetn``, and that write gets OKAY but is
+       lost.
+     - High
+     - The slave uses ``hresetn`` directly as a synchronous input.
+     - Bench run ``resets``
+   * - R3
+     - A 30 ns core reset during a read makes the core repeat the read and
+       raise a stray acknowledge, which ends the next read with the previous
+       register's data.
+     - High
+     - The core ignores a request that is high as it leaves reset until it is
+       seen low, the slave waits for the acknowledge to fall, and each reset
+       lasts at least 60 ns.
+     - Bench run ``resets``
+   * - R4
+     - ``hresetn`` just after a write request clears the held address and data
+       while the core takes them, so a torn value lands at another address.
+     - Medium
+     - The hold registers have no reset and are taken as one bundle.
+     - Bench run ``resets``
+   * - R5
+     - A calibration update that straddles ``smp_start`` grids one sweep with
+       a mixed polynomial, and a shift change in mid-pass scales the two halves
+       of the grid differently.
+     - Medium
+     - Staging registers with commit bits, taken at ``smp_start``, with the
+       dispersion set carried with the bank set.
+     - Bench run ``commit``
+   * - R6
+     - With ``smp_start`` on consecutive cycles, the first sweep's only sample
+       reaches the lanes after the set has changed and is added to the new
+       set and forwarded into the next sweep.
+     - Medium
+     - Each sample carries its set bit, which selects the bank and is part of
+       the forwarding match. A set becomes FULL after its last write.
+     - Bench runs ``sweeps`` and ``forward``
+   * - R7
+     - Processing a short sweep delays the next two A-scans to latencies of
+       12,561 and 9,347 cycles.
+     - Medium
+     - A short sweep is dropped, flagged and counted, and its set is cleared
+       by 512 zero writes on port B.
+     - Bench run ``sweeps``
+   * - R8
+     - With 10% of flops ungated and the units busy about 19% of the time,
+       ungated flops alone take about 15% of sustained power at idle.
+     - Medium
+     - Only synchronizers and handshake flops run ungated, branch gates stop
+       the columns, bands and SRAM clocks, and idle is budgeted at 10%.
+     - Power scripts on the ``idle``, ``half`` and ``workload`` runs, placed
+       and routed, with the gated-flop share
+   * - R9
+     - Separate multipliers for each unit come to about 22,000 cells, so the
+       block exceeds 40,000 cells even at ``LANES`` = 1.
+     - Medium
+     - Dispersion, FFT and output stage share two complex multipliers and one
+       twiddle table.
+     - Cell count by unit of the first synthesis, recorded with the run
+   * - R10
+     - The latency terms add to 6,798 cycles at ``LANES`` = 2, not 6,700,
+       and to 7,822 at ``LANES`` = 1.
+     - Low
+     - Budget corrected. ``LANES`` = 1 is taken only on a measured latency.
+     - ``bench_latency_cycles`` from the ``workload`` run
+   * - R11
+     - A skid FIFO that stops the reads on a threshold, with about 20 pairs in
+       flight, either slows the output stage or overflows when ``bin_ready``
+       falls.
+     - Low
+     - The output pipeline stalls through its clock-gate enables on a
+       registered ``bin_ready``, with a skid buffer of two or three pairs.
+     - Bench run ``ready``
+   * - S1
+     - With one 32-bit register for each calibration difference (21 fraction
+       bits), half an LSB of the fifth difference moves sample 1,023 by 2.2
+       million grid points, and a bit-exact model makes the same error.
+     - High
+     - Differences of 61 bits (11 integer and 50 fraction bits), written as
+       two words, which bound the error to 0.0041 points. Phase differences
+       are 44 bits by the same reasoning.
+     - Model check of positions against a double-precision polynomial
+   * - S2
+     - A calibration and dispersion commit at sample 500 of a sweep leaves the
+       sweep gridded with the old calibration but gives its pass the new
+       dispersion.
+     - Medium
+     - ``DISP`` is taken at the ``smp_start`` of the next accepted sweep and
+       carried with the bank set to its pass.
+     - Bench run ``commit``
+   * - S3
+     - Staging writes made while a commit is pending are partly copied at the
+       next ``smp_start``, which leaves a set that nobody wrote.
+     - Medium
+     - Such writes get ERROR and leave the register unchanged. Each set has
+       its own commit bit.
+     - Bench runs ``ahb`` and ``commit``
+   * - S4
+     - The output of a bin of zero power is undefined, and two readings give
+       0x0C00 or 0x0000 for a deapodization value of 3.0.
+     - Low
+     - A bin with \|X\|\ :sup:`2` = 0 gives 0 whatever the deapodization value.
+     - Bench run ``zero_random``, model check
