@@ -88,10 +88,11 @@ Each grid word ``a`` becomes a complex value::
     v  = sat16(rhaz(a, shift))
     k  = phase[43:34]                       (floor, 0..1023)
     (c, s) = CIRCLE_1024(k)
-    re = sat16(rhaz(v * c, 13))
-    im = sat16(rhaz(v * s, 13))
+    re = rhaz(v * c, 13)
+    im = rhaz(v * s, 13)
 
-so the value is multiplied by ``exp(+j 2 pi phase)``. A complex word holds
+so the value is multiplied by ``exp(+i 2 pi phase)``. No saturation is
+needed after the product, because ``|c|`` and ``|s|`` are at most 8191. A complex word holds
 the real part in bits 15:0 and the imaginary part in bits 31:16.
 
 The pass also moves every point to the FFT's bank order. Grid point
@@ -128,9 +129,9 @@ decimation-in-frequency FFT in place, in five stages ``t`` = 0..4. With
 ``a[m] = x[g + j + mQ]``, ``m`` = 0..3::
 
     b0 = a0 + a1 + a2 + a3
-    b1 = a0 - j*a1 - a2 + j*a3
     b2 = a0 - a1 + a2 - a3
-    b3 = a0 + j*a1 - a2 - j*a3
+    b1.re = a0.re + a1.im - a2.re - a3.im     b1.im = a0.im - a1.re - a2.im + a3.re
+    b3.re = a0.re - a1.im - a2.re + a3.im     b3.im = a0.im + a1.re - a2.im - a3.re
 
     u[m] = sat16(rhaz(b[m], 2))                       each part
     y[0] = u[0]
@@ -140,8 +141,9 @@ decimation-in-frequency FFT in place, in five stages ``t`` = 0..4. With
                 re = sat16(rhaz(u.re * c + u.im * s, 13))
                 im = sat16(rhaz(u.im * c - u.re * s, 13))
 
-``y[m]`` is written back to ``x[g + j + mQ]``. The twiddle is
-``W**k = exp(-j 2 pi k / 2048)``. After stage 4, position ``n`` holds bin
+So ``b1`` is ``a0 - i a1 - a2 + i a3`` and ``b3`` is ``a0 + i a1 - a2 - i a3``
+with ``i`` the imaginary unit. ``y[m]`` is written back to ``x[g + j + mQ]``. The twiddle is
+``W**k = exp(-i 2 pi k / 2048)``. After stage 4, position ``n`` holds bin
 ``digitrev4(n)``, where ``digitrev4`` reverses the five base-4 digits.
 
 Under the bank map the four operands of every butterfly lie in four
@@ -169,7 +171,7 @@ the whole chain divides by 2,048. The log is taken in Q6.10::
         i  = t >> 4
         r  = t & 15
         lf = L[i] + (((L[i+1] - L[i]) * r) >> 4)
-        out = min(65535, e * 1024 + lf + DEAPO(k))
+        out = e * 1024 + lf + DEAPO(k)
 
     L[i] = round(1024 * log2(1 + i / 64))             i = 0..64
 
@@ -192,4 +194,5 @@ The table holds 64 unsigned Q6.10 values at bins ``16i``::
     DEAPO(k) = T[i] + (((T[i+1] - T[i]) * r) >> 4)     i = k >> 4, r = k & 15
 
 The last segment extrapolates the slope of the one before it. ``T[63]`` is
-about 6.1, so the sum never overflows Q6.10 before the clamp.
+6,333 (6.18) and ``DEAPO(1023)`` is 6,547, so with ``e`` at most 31 the
+output stays below 38,400 and needs no clamp.
