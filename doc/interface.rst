@@ -43,9 +43,11 @@ A core reset alone clears the sequencer, both bank sets (which are cleared
 again before any sweep is accepted), the register file and every pipeline in
 the core domain. Bins in flight are lost, and ``bin_valid`` falls at once.
 The AHB slave sees the core reset through a reset synchronizer clocked by
-``hclk``: an access that meets it gets ERROR, and so does any access that
-starts before the synchronizer releases, two ``hclk`` edges after ``rst_n``
-rises. A fabric reset alone clears only the AHB slave and its half of the
+``hclk``, followed by a second two-flop synchronizer so that its
+asynchronous assertion never reaches the slave's state directly. An access
+that meets the core reset gets ERROR, and so does any access whose address
+phase is sampled at one of the first three ``hclk`` edges after ``rst_n``
+rises. From the fourth edge on, accesses complete normally. A fabric reset alone clears only the AHB slave and its half of the
 handshake. Register contents and the core's work are kept.
 
 Sample port
@@ -337,8 +339,9 @@ Where requests meet
    * - First transfer after ``hresetn`` rises
      - Accepted and completed normally
    * - First transfer after the core leaves reset
-     - ERROR until the slave's reset synchronizer releases, two ``hclk``
-       edges after ``rst_n`` rises, then completed normally. A request that
+     - ERROR if its address phase is sampled at one of the first three
+       ``hclk`` edges after ``rst_n`` rises, completed normally from the
+       fourth. A request that
        was high through the reset is ignored until it has been seen low.
    * - Read and write of one bank address in one cycle (gridding)
      - The read data is taken from the in-flight write, never from the

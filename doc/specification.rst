@@ -75,13 +75,15 @@ A core reset alone has these effects:
 * ``bin_valid`` falls with the reset, which is the one case in which it falls
   without a transfer,
 * the AHB slave sees the core reset through a reset synchronizer on ``hclk``
-  (asserted at once, released two ``hclk`` edges after ``rst_n`` rises), and
-  answers the access in flight and any access meanwhile with ERROR.
+  and a second two-flop synchronizer behind it (asserted within two edges,
+  released four ``hclk`` edges after ``rst_n`` rises), and answers the access
+  in flight and any access meanwhile with ERROR.
 
 Seen from the AHB side, the core leaves reset when that synchronizer
-releases. Because two ``hclk`` edges take longer than two ``clk`` edges, the
+releases. Because four ``hclk`` edges take longer than two ``clk`` edges, the
 core is out of reset before the slave lets the first access through, and that
-access completes normally.
+access completes normally. An access sampled at one of the first three
+``hclk`` edges after ``rst_n`` rises gets ERROR.
 
 A fabric reset alone returns the slave to idle. The access in flight ends
 unseen by the master, and a write in flight is applied whole or not at all.
