@@ -120,8 +120,10 @@ held high the block sends one pair every cycle of its output stage. ``bin_ready`
 including the one in which the last pair leaves; the next A-scan then waits.
 
 The latency of an A-scan is counted from the cycle of its sweep's last
-sample to the cycle in which its last pair leaves. With ``bin_ready`` high it
-is at most 8,000 cycles.
+sample to the cycle in which its last pair leaves. With ``bin_ready`` high,
+and with sweep starts at least 10,000 cycles apart, it is at most 8,000
+cycles. Sweeps that come faster queue behind the A-scan in processing, and
+their latency grows by the wait.
 
 AHB-Lite slave
 --------------

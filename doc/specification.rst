@@ -640,9 +640,21 @@ bins of magnitude 64 and more.
 Verification
 ------------
 
-The self-checking testbench is written from this specification and the
-Interface note by someone other than the RTL's author. It compares each bin
-with the model. The runs are selected by ``+test=NAME``.
+The top-level testbench is written from this specification by someone other
+than the RTL's authors. It drives the sample port, the bin port and the
+AHB-Lite slave through their ports only. The core clock runs at 8 ns and the
+fabric clock at about 20 ns, with an edge phase that drifts against the core
+clock. Every bin pair, its order and ``bin_last`` are compared with the
+reference model's vectors in ``tests/cases/``, for the sweep that produced it
+and the configuration that the sweep's plan names. Every AHB response is
+checked against the AHB-Lite rules. Each run has a watchdog, and passes only
+when every check passes and a minimum number of pairs was compared. The runs
+are selected by ``+test=NAME`` and take about 6 s together on the RTL.
+
+``process_cycles`` is taken from STATUS polls, because the start of a pass is
+not visible at the ports. It is an upper bound, up to about 20 cycles high.
+The latency limit is checked where sweep starts are at least 10,000 cycles
+apart.
 
 .. list-table::
    :header-rows: 1
@@ -677,9 +689,10 @@ with the model. The runs are selected by ``+test=NAME``.
        points, drops while busy and during the clear, full sweeps after a
        short one at the sustained rate
    * - ``commit``
-     - Commits at random points of sweeps and passes, in the same cycle as
-       ``smp_start``, and a second set written while one is pending. Each
-       A-scan must match wholly old or wholly new values.
+     - One ``COMMIT`` write in mid-sweep during the previous sweep's
+       dispersion pass: that sweep keeps the old sets, the next takes
+       ``CAL0`` and ``DISP``, and ``CAL1`` waits for the next falling sweep.
+       Staging writes while a commit is pending get ERROR.
    * - ``zero_random``
      - An all-zero sweep, then random sweeps of low amplitude with dark bins
 

@@ -17,3 +17,7 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
