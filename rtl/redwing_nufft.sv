@@ -1,7 +1,7 @@
 // Nonuniform-FFT A-scan engine, top level with branch clock gates and the bank macros.
 
 module redwing_nufft #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,

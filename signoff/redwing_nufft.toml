@@ -21,3 +21,31 @@ sdc = ["constraints/shift.sdc"]
 [power]
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset asserts at any time and is released through reset synchronizers on clk and hclk"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en", "scan_in"]
+modes = ["func"]
+reason = "held at 0 in operation; they move only in the shift mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.bus_request", "u_reg_file.bus_acknowledge"]
+reason = "four-phase request and acknowledge of the register crossing"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.bus_address", "u_ahb_slave.bus_write", "u_ahb_slave.bus_write_data", "u_reg_file.bus_read_data", "u_reg_file.bus_error"]
+reason = "held stable while the request or acknowledge is high and taken once its synchronized copy rises"

@@ -1,0 +1,70 @@
+export DESIGN_NAME = redwing_nufft
+export DESIGN_NICKNAME = redwing_nufft
+export PLATFORM = ihp-sg13g2
+
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR = $(PROJECT_DIR)/flow
+
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export FUNC_SDC = $(SDC_FILE)
+
+export NUM_CORES = 8
+
+# BANK MACRO VIEWS
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# SYNTHESIS
+# The abc area script maps for delay at the SDC's period. Clock gates stay the RTL's own sg13g2_slgcp_1
+# instances, which the platform keeps out of mapping.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+
+# Unpacked arrays in the RTL are register files and tables, never RAMs, so they stay flops and gates. Left to
+# memory inference, arrays written under two clock gates stay unmapped.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
+
+# The generated tables are case statements, which Yosys turns into ROMs and then into gates. The largest,
+# 512 x 26 bits, is over the stock limit for memories.
+export SYNTH_MEMORY_MAX_BITS = 16384
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/halos.tcl
+export PRE_TAPCELL_TCL = $(FLOW_DIR)/scan_replace.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# CLOCK TREE
+# IHP's Liberty limits fanout to 8, clock nets included.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# FINISH
+# Decap cells placed after routing break Metal1 spacing on this kit.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
