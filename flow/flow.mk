@@ -20,3 +20,35 @@ floorplan-check: place
 
 flow-home:
 	@test -n "$(FLOW_HOME)" -a -f "$(FLOW_HOME)/Makefile" || { echo "FLOW_HOME must name the flow folder of OpenROAD-flow-scripts"; exit 1; }
+
+# CELLS BY UNIT
+# A second synthesis that keeps the hierarchy, only for counting; buffers and ties are left out of the count.
+UNIT_WORK = $(FLOW_PROJECT)/build/units
+UNIT_NETLIST = $(UNIT_WORK)/results/ihp-sg13g2/redwing_nufft/hier/1_2_yosys.v
+UNITS = u_gridder.u_front_end u_gridder.u_kernel_weights u_gridder.g_lane u_gridder u_bank_s \
+	u_processor.u_dispersion u_processor.u_pool u_processor.u_fft u_processor.u_output u_processor.u_twiddle \
+	u_processor u_sequencer u_reg_file u_ahb_slave u_reset_sync
+
+.PHONY: unit-cells
+unit-cells: flow-home
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk \
+		WORK_HOME=$(UNIT_WORK) FLOW_VARIANT=hier NUM_CORES=4 SYNTH_HIERARCHICAL=1 synth
+	yosys -q -p "read_liberty -lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib; \
+		read_liberty -lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib; \
+		read_verilog $(UNIT_NETLIST); hierarchy -top redwing_nufft; delete t:sg13g2_buf_* t:sg13g2_tiehi t:sg13g2_tielo; \
+		tee -q -o $(UNIT_WORK)/unit_stat.txt stat -liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib -top redwing_nufft"
+	python3 $(FLOW_PROJECT)/flow/unit_cells.py $(UNIT_WORK)/unit_stat.txt $(UNITS) | tee $(UNIT_WORK)/unit_cells.txt
+
+# PICTURES
+# PICTURE_ODB names the database to draw; the DEF is written beside the picture.
+PICTURE_ODB ?= $(PLACED_ODB)
+PICTURE ?= $(FLOW_PROJECT)/build/pictures/layout.png
+PLATFORM_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+
+.PHONY: picture
+picture:
+	mkdir -p $(dir $(PICTURE))
+	openroad -exit -no_splash -no_init <<< "read_db $(PICTURE_ODB); write_def $(PICTURE:.png=.def)"
+	klayout -zz -r $(FLOW_PROJECT)/flow/picture.py -rd layout=$(PICTURE:.png=.def) -rd out=$(PICTURE) -rd width=1200 \
+		-rd lefs="$(PLATFORM_LEFS)" -rd layers=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp

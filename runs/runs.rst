@@ -1,0 +1,47 @@
+Runs
+====
+
+One row for each run that decided something. Slack is in ns, setup at the
+slow corner and hold at the fast corner, with 5% derates and the
+specification's uncertainty. Clocks are ideal before the clock tree.
+Overflow is from global routing, and area is the standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - r01, first placement, 40 um gaps
+     - before ``fe94236`` (LANES 2)
+     - global route
+     - not read
+     - not read
+     - not read
+     - 2,477
+     - not run
+     - not read
+   * - r01, gaps widened to 100 and 80 um
+     - before ``fe94236`` (LANES 2)
+     - global route
+     - +0.094
+     - 0
+     - -0.16 (SRAM ``B_DIN``)
+     - 0
+     - not run
+     - 898,464 after synthesis
+   * - r02, LANES 1
+     - ``fe94236``
+     - detailed placement, early sign-off
+     - -0.23
+     - -0.60
+     - -0.43 (SRAM ``B_DIN``)
+     - not run
+     - not run
+     - 2,251,484 with macros, 58.2% of the core
