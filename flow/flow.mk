@@ -52,3 +52,12 @@ picture:
 	openroad -exit -no_splash -no_init <<< "read_db $(PICTURE_ODB); write_def $(PICTURE:.png=.def)"
 	klayout -zz -r $(FLOW_PROJECT)/flow/picture.py -rd layout=$(PICTURE:.png=.def) -rd out=$(PICTURE) -rd width=1200 \
 		-rd lefs="$(PLATFORM_LEFS)" -rd layers=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
+
+# PORT REPORT
+# REPORT_ODB and REPORT_SDC name the database and its constraints.
+REPORT_ODB ?= $(PLACED_ODB)
+REPORT_SDC ?= $(PLACED_ODB:.odb=.sdc)
+
+.PHONY: report-ports
+report-ports:
+	REPORT_ODB=$(REPORT_ODB) REPORT_SDC=$(REPORT_SDC) openroad -exit -no_splash -no_init $(FLOW_PROJECT)/flow/report_ports.tcl

@@ -76,6 +76,31 @@ slow corner with ideal clocks; the early SRAM clock tap and hold repair after
 the tree are meant for it. ``signoff run --early`` on this database passed
 lock, sdc, constrained and exceptions, and ``make floorplan-check`` passed.
 
+Port budgets on the placed database (``make report-ports``, estimated
+parasitics, ideal clocks), worst slack in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Setup, slow
+     - Hold, fast
+   * - ``smp_*`` in (3.2 ns)
+     - +3.361
+     - +0.092
+   * - ``bin_ready`` in (4.0 ns)
+     - +1.857
+     - +0.180
+   * - ``bin_*`` out (4.0 ns)
+     - +2.997
+     - +0.152
+   * - AHB in (9.0 ns)
+     - +9.099
+     - +0.147
+   * - AHB out (9.0 ns)
+     - +9.487
+     - +0.160
+
 .. image:: r02_placed.png
 
 The picture is made by ``make picture`` from ``3_place.odb``.
