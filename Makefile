@@ -10,7 +10,7 @@ CORES ?= 8
 test: function model-test place early floorplan-check
 
 function:
-	signoff run $(CONFIG) -j $(CORES) --only lock,design,bench --out build/signoff/function
+	signoff run $(CONFIG) -j $(CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py
