@@ -1,0 +1,104 @@
+CHECK_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+CHECK_RESULTS ?= build/flow/results/ihp-sg13g2/redwing_nufft/base
+CHECK_WORK ?= build/checks
+CHECK_BAD = $(CHECK_WORK)/bad
+CHECK_TOP ?= redwing_nufft
+OPENROAD_SCRIPT = openroad -no_splash -no_init -exit
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+GATED_DESIGN ?= $(CHECK_RESULTS)/6_final.odb
+POWER_DESIGN ?= $(CHECK_RESULTS)/6_final.odb
+POWER_SPEF ?=
+CLOCK_DESIGN ?= $(CHECK_RESULTS)/6_final.odb
+CLOCK_SPEF ?=
+CLOCK_SDC ?= constraints/func.sdc constraints/shift.sdc
+SCAN_DESIGN ?= $(CHECK_RESULTS)/6_final.odb
+FINAL_GDS ?= $(CHECK_RESULTS)/6_final.gds
+XPROP_FILES ?= $(wildcard rtl/*.sv)
+
+.PHONY: checks check-gated-share check-power-ratio check-clock-tree check-tm2-spacing check-xprop-reset \
+	check-scan-shift check-selftest check-gated-share-bad check-power-ratio-bad check-clock-tree-bad \
+	check-tm2-spacing-bad check-xprop-reset-bad check-scan-shift-bad
+
+# PROJECT CHECKS
+checks: check-gated-share check-power-ratio check-clock-tree check-tm2-spacing check-xprop-reset check-scan-shift
+
+check-gated-share:
+	CHECK_WORK=$(CHECK_WORK) $(CHECK_SCRIPTS)/gated_share.sh $(GATED_DESIGN) $(CHECK_TOP)
+
+check-power-ratio:
+	CHECK_WORK=$(CHECK_WORK) CHECK_TOP=$(CHECK_TOP) $(CHECK_SCRIPTS)/power_ratio.sh $(POWER_DESIGN) \
+		constraints/func.sdc $(POWER_SPEF)
+
+check-clock-tree:
+	CHECK_WORK=$(CHECK_WORK) $(CHECK_SCRIPTS)/clock_tree.sh $(CLOCK_DESIGN) $(CLOCK_SDC) $(CLOCK_SPEF)
+
+check-tm2-spacing:
+	$(KLAYOUT_PYTHON) $(CHECK_SCRIPTS)/tm2_spacing.py $(FINAL_GDS)
+
+check-xprop-reset:
+	CHECK_WORK=$(CHECK_WORK) $(CHECK_SCRIPTS)/xprop_reset.sh $(XPROP_FILES)
+
+check-scan-shift:
+	CHECK_WORK=$(CHECK_WORK) $(CHECK_SCRIPTS)/scan_shift.sh $(SCAN_DESIGN) $(CHECK_TOP)
+
+# BAD INPUTS
+# Each target plants one fault in a copy of the check's input and passes only when the check fails on it
+# for that fault.
+check-selftest: check-gated-share-bad check-power-ratio-bad check-clock-tree-bad check-tm2-spacing-bad \
+	check-xprop-reset-bad check-scan-shift-bad
+
+check-gated-share-bad:
+	mkdir -p $(CHECK_BAD)
+	CHECK_DESIGN=$(GATED_DESIGN) CHECK_TOP=$(CHECK_TOP) CHECK_OUTPUT=$(CHECK_BAD)/ungated.v \
+		$(OPENROAD_SCRIPT) $(CHECK_SCRIPTS)/make_ungated.tcl > $(CHECK_BAD)/ungated.log
+	! CHECK_WORK=$(CHECK_BAD) $(CHECK_SCRIPTS)/gated_share.sh $(CHECK_BAD)/ungated.v $(CHECK_TOP) \
+		> $(CHECK_BAD)/gated_share.log
+	grep "CHECK FAIL gated_share: .* gated, limit" $(CHECK_BAD)/gated_share.log
+
+# 2,000 flops toggling on the clock port draw several milliwatts, well over the idle budget.
+check-power-ratio-bad:
+	mkdir -p $(CHECK_BAD)
+	CHECK_DESIGN=$(POWER_DESIGN) CHECK_TOP=$(CHECK_TOP) CHECK_FLOPS=2000 CHECK_OUTPUT=$(CHECK_BAD)/toggling.v \
+		$(OPENROAD_SCRIPT) $(CHECK_SCRIPTS)/make_toggling.tcl > $(CHECK_BAD)/toggling.log
+	! CHECK_WORK=$(CHECK_BAD) CHECK_TOP=$(CHECK_TOP) $(CHECK_SCRIPTS)/power_ratio.sh $(CHECK_BAD)/toggling.v \
+		constraints/func.sdc > $(CHECK_BAD)/power_ratio.log
+	grep "CHECK FAIL power_ratio: idle draws" $(CHECK_BAD)/power_ratio.log
+
+check-clock-tree-bad:
+	mkdir -p $(CHECK_BAD)
+	CHECK_DESIGN=$(CLOCK_DESIGN) CHECK_OUTPUT=$(CHECK_BAD)/late_clock.odb \
+		$(OPENROAD_SCRIPT) $(CHECK_SCRIPTS)/make_late_clock.tcl > $(CHECK_BAD)/late_clock.log
+	for sdc in $(CLOCK_SDC); do \
+		cp $$sdc $(CHECK_BAD)/; \
+		echo 'set_max_transition 0.05 -clock_path [all_clocks]' >> $(CHECK_BAD)/$$(basename $$sdc); \
+	done
+	! CHECK_WORK=$(CHECK_BAD) $(CHECK_SCRIPTS)/clock_tree.sh $(CHECK_BAD)/late_clock.odb \
+		$(addprefix $(CHECK_BAD)/,$(notdir $(CLOCK_SDC))) $(CLOCK_SPEF) > $(CHECK_BAD)/clock_tree.log
+	grep "^MISS .* insertion delay" $(CHECK_BAD)/clock_tree.log
+	grep "^MISS .* over the SDC slew limit" $(CHECK_BAD)/clock_tree.log
+
+check-tm2-spacing-bad:
+	mkdir -p $(CHECK_BAD)
+	$(KLAYOUT_PYTHON) $(CHECK_SCRIPTS)/make_tm2_lines.py $(CHECK_BAD)/tm2_clean.gds
+	$(KLAYOUT_PYTHON) $(CHECK_SCRIPTS)/tm2_spacing.py $(CHECK_BAD)/tm2_clean.gds
+	$(KLAYOUT_PYTHON) $(CHECK_SCRIPTS)/make_tm2_lines.py $(CHECK_BAD)/tm2_close.gds --with-violation
+	! $(KLAYOUT_PYTHON) $(CHECK_SCRIPTS)/tm2_spacing.py $(CHECK_BAD)/tm2_close.gds > $(CHECK_BAD)/tm2_spacing.log
+	grep "^FIGURE tm2_spacing_edge_pairs 2$$" $(CHECK_BAD)/tm2_spacing.log
+
+check-xprop-reset-bad:
+	rm -rf $(CHECK_BAD)/rtl
+	mkdir -p $(CHECK_BAD)/rtl
+	cp $(XPROP_FILES) $(CHECK_BAD)/rtl/
+	sed -i '/bin_valid <= 1.b0;/d' $(CHECK_BAD)/rtl/bin_skid.sv
+	! cmp -s rtl/bin_skid.sv $(CHECK_BAD)/rtl/bin_skid.sv
+	! CHECK_WORK=$(CHECK_BAD) $(CHECK_SCRIPTS)/xprop_reset.sh $(CHECK_BAD)/rtl/*.sv > $(CHECK_BAD)/xprop_reset.log
+	grep "^UNKNOWN .*bin_valid x" $(CHECK_BAD)/xprop_reset.log
+
+check-scan-shift-bad:
+	mkdir -p $(CHECK_BAD)
+	CHECK_DESIGN=$(SCAN_DESIGN) CHECK_TOP=$(CHECK_TOP) CHECK_OUTPUT=$(CHECK_BAD)/stopped_gate.v \
+		$(OPENROAD_SCRIPT) $(CHECK_SCRIPTS)/make_stopped_gate.tcl > $(CHECK_BAD)/stopped_gate.log
+	! CHECK_WORK=$(CHECK_BAD) $(CHECK_SCRIPTS)/scan_shift.sh $(CHECK_BAD)/stopped_gate.v $(CHECK_TOP) \
+		> $(CHECK_BAD)/scan_shift.log
+	grep "CHECK FAIL scan_shift: a pattern did not arrive intact" $(CHECK_BAD)/scan_shift.log
