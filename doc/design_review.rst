@@ -2,13 +2,13 @@ Design review
 =============
 
 The specification was reviewed against the requirements alone before design
-work began, by reviewers who had no part in writing it. They worked concrete
-cases through it, recomputed its budgets and reported only faults that they
-could show with a failing case (R1 to R11). A second reading of the
+work began. The review worked concrete cases through it, recomputed its
+budgets and kept only faults that it could show with a failing case (R1 to
+R11). A second reading of the
 specification against the requirements gave four more cases (S1 to S4). All
 fixes below are in the specification.
 
-The reviewers found these parts sound: the gridding bank map, forwarding depth
+The review found these parts sound: the gridding bank map, forwarding depth
 in both sweep directions, the in-place dispersion remap, four banks for each
 butterfly and output pair, the fused radix-2 step, clear-on-read of the whole
 set, the floorplan fit at 0.35, 0.5 and 0.7 mm2 of standard cells, pins per

@@ -290,7 +290,13 @@ C(2047, 3) = 1.43e9. Half an LSB of 44 fraction bits gives 1.43e9 x 2^-45 =
 ``LANES`` is chosen after the first synthesis to come nearest 32,000 cells,
 with the measured latency in view. It is 2 until then.
 
-.. measured: LANES chosen, with the cell count that decided it
+The first synthesis gave 74,245 cells by unit with two lanes and 68,849 with
+one (buffers and ties left out), because the kit has no full-adder cell and
+the pool of eight multipliers alone is about 19,000 cells. Both are far above
+the estimate, and one lane is the nearest. The bench measured a latency of
+7,764 cycles with one lane and 6,740 with two. ``LANES`` is therefore 1, with
+236 cycles (3%) left under the latency limit, and any later pipeline stage in
+the processor must be counted against that margin.
 
 FFT
 ~~~
@@ -432,8 +438,11 @@ Our planning figure is A\ :sub:`sc` of about 0.5 mm2. It gives a core area of
 2,080 x 1,390 um and 2,300 x 1,530 um, and the floorplan below fits all three.
 The outline is fixed at RTL freeze.
 
-.. measured: standard-cell area and cell count of the first synthesis
-.. measured: core and die outline fixed at RTL freeze
+The first synthesis with ``LANES`` = 1 gave 60,553 logic cells in the flat
+netlist and a standard-cell area of about 0.88 mm2, well above the planning
+figure. The core is therefore 2,425.68 x 1,598.64 um (3.88 mm2) and the die
+2,466.00 x 1,644.00 um (4.05 mm2), 1.5:1, at 54.0% starting utilization.
+The outline is to be fixed at RTL freeze, which has not been declared.
 
 Placement
 ~~~~~~~~~
@@ -473,7 +482,10 @@ the west column, the east column and the gap between macro columns, where the
 clock branches into the bands. Halos, band heights and column widths are set
 from the first placement's density and congestion maps.
 
-.. measured: lane band height, channel and column widths from first placement
+The first placement set the column gap to 100 um and the channel to 80 um.
+With 40 um each, global routing overflowed by 2,477 over the middle rows and
+in the channel. The lane bands are 318 um high, the west column 343.7 um wide
+and the east column 610.8 um.
 
 Timing, clock and power plan
 ----------------------------
