@@ -45,3 +45,12 @@ Overflow is from global routing, and area is the standard-cell area.
      - not run
      - not run
      - 2,251,484 with macros, 58.2% of the core
+   * - r03, placed power estimate
+     - ``fe94236``
+     - detailed placement
+     - -0.23
+     - -0.60
+     - -0.43
+     - not run
+     - not run
+     - as r02

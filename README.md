@@ -32,9 +32,9 @@ Figures come from commit `10b3de1` and the runs named in the last column
 | Outline | 1.5:1 at 54% starting utilization | 2,466 x 1,644 um, 54.0% | r02 |
 | Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | held by `make floorplan-check` | r02 |
 | Static IR drop | within 3% per rail | not measured | |
-| Idle power | at most 15% of sustained | not measured | |
-| Half-rate power | at most 65% of sustained | not measured | |
-| Gated flops | at least 90% | not measured on the flow's netlist | |
+| Idle power | at most 15% of sustained | 1.46%, placed, no clock tree (estimate) | r03 |
+| Half-rate power | at most 65% of sustained | 51.4%, placed, no clock tree (estimate) | r03 |
+| Gated flops | at least 90% | 99.38% | r03 |
 | Latency | at most 8,000 cycles | 7,764 cycles (`bench_latency_cycles`) | r02 |
 | Processing | at most 10,000 cycles | 7,761 cycles (`bench_process_cycles`) | r02 |
 | Cells | at most 64,000 planned | 60,553 logic cells (flat, LANES 1) | r02 |
