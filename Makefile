@@ -7,7 +7,7 @@ CORES ?= 8
 .PHONY: test function model-test cases early signoff clean
 
 # CI
-test: function model-test place early floorplan-check
+test: function model-test place early floorplan-check floorplan-check-bad
 
 function:
 	signoff run $(CONFIG) -j $(CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function

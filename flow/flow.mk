@@ -61,3 +61,13 @@ REPORT_SDC ?= $(PLACED_ODB:.odb=.sdc)
 .PHONY: report-ports
 report-ports:
 	REPORT_ODB=$(REPORT_ODB) REPORT_SDC=$(REPORT_SDC) openroad -exit -no_splash -no_init $(FLOW_PROJECT)/flow/report_ports.tcl
+
+# The floorplan check must fail on a copy with one bank turned the wrong way.
+.PHONY: floorplan-check-bad
+floorplan-check-bad: place
+	mkdir -p $(FLOW_PROJECT)/build/checks/bad
+	PLACED_ODB=$(PLACED_ODB) ROTATED_ODB=$(FLOW_PROJECT)/build/checks/bad/rotated.odb \
+		openroad -exit -no_splash -no_init $(FLOW_PROJECT)/flow/rotate_bank.tcl
+	! PLACED_ODB=$(FLOW_PROJECT)/build/checks/bad/rotated.odb openroad -exit -no_splash -no_init \
+		$(FLOW_PROJECT)/flow/check_floorplan.tcl > $(FLOW_PROJECT)/build/checks/bad/floorplan.log
+	grep "FAIL s1b2 orientation R0, MX wanted" $(FLOW_PROJECT)/build/checks/bad/floorplan.log
