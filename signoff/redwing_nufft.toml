@@ -2,10 +2,13 @@ include = "signoff/redwing_nufft.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+results = "build/flow/results/ihp-sg13g2/redwing_nufft/base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/redwing_nufft/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/redwing_nufft/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/redwing_nufft/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
