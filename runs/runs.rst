@@ -54,3 +54,12 @@ Overflow is from global routing, and area is the standard-cell area.
      - not run
      - not run
      - as r02
+   * - r04, soft blockages, stock tree
+     - ``f0be194`` RTL, flow not yet committed
+     - GDS
+     - -1.34
+     - -28.19
+     - 326 hold misses
+     - 0
+     - 0 router violations
+     - 58% of the core after placement
