@@ -52,8 +52,11 @@ set_input_delay 0.0 -clock clk $static_inputs
 set_max_delay -ignore_clock_latency 8.0 -from $static_inputs
 set_false_path -hold -from $static_inputs
 
-# scan_out is static in operation and is bounded like the scan inputs.
-set_output_delay 0.0 -clock clk [get_ports {scan_out[*]}]
+# scan_out is static in operation and is bounded like the scan inputs. Chain 7 ends on an hclk flop, so its
+# output is timed on hclk.
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay 0.0 -clock clk $core_scan_outputs
+set_output_delay 0.0 -clock hclk [get_ports {scan_out[7]}]
 set_max_delay -ignore_clock_latency 8.0 -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 

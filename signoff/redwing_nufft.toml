@@ -37,9 +37,14 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the core reset asserts at any time and is released through reset synchronizers on clk and hclk"
 
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]"]
+reason = "every transfer is a word, so the byte lanes of the address are unused, and only htrans[1] tells an active transfer from IDLE or BUSY"
+
 [[crossing]]
 scheme = "static"
-from = ["scan_en", "scan_in"]
+from = ["scan_en"]
 modes = ["func"]
 reason = "held at 0 in operation; they move only in the shift mode"
 
