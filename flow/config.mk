@@ -54,16 +54,21 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # CLOCK TREE
-# IHP's Liberty limits fanout to 8, clock nets included.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# clock_tree.tcl builds the trunk and the region taps, and sets CTS_ARGS to the tap and gate nets that the tree
+# builder spans. post_cts.tcl delays the early sinks before the SDC is read again and timing is repaired.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# Extracted slack came out 0.6 ns under the global route estimate on the long scan enable nets and 50 ps under
+# it on hold, so both are repaired with margin.
+export SETUP_SLACK_MARGIN = 0.2
+export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_route.tcl
 
 # FINISH
 # Decap cells placed after routing break Metal1 spacing on this kit.

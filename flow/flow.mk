@@ -7,13 +7,26 @@ PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base NUM_CORES=8
 
-.PHONY: synth floorplan place cts route final gds floorplan-check flow-home
+.PHONY: synth floorplan place cts route final gds views floorplan-check flow-home
 
 synth floorplan place cts route gds: flow-home
 	$(ORFS) $@
 
 final: flow-home
 	$(ORFS) finish
+
+# HAND-OFF VIEWS
+# One openroad session for each corner and mode: Liberty and SPEF at slow and fast in func, the SDC of both modes,
+# the abstract and the netlist once.
+VIEWS = $(FLOW_PROJECT)/build/views
+
+views: gds
+	mkdir -p $(VIEWS)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/redwing_nufft.gds
+	for view in slow/func fast/func slow/shift; do \
+	  VIEWS_CORNER=$${view%/*} VIEWS_MODE=$${view#*/} VIEWS_DIR=$(VIEWS) FINAL_ODB=$(FLOW_RESULTS)/6_final.odb \
+	    openroad -exit -no_splash -no_init $(FLOW_PROJECT)/flow/views.tcl || exit 1; \
+	done
 
 floorplan-check: place
 	PLACED_ODB=$(PLACED_ODB) openroad -exit -no_splash -no_init $(FLOW_PROJECT)/flow/check_floorplan.tcl
