@@ -63,3 +63,12 @@ Overflow is from global routing, and area is the standard-cell area.
      - 0
      - 0 router violations
      - 58% of the core after placement
+   * - r05, designed clock tree
+     - ``f0be194`` RTL, flow of ``3d3a56f``
+     - GDS
+     - -0.64
+     - -8.55
+     - 7 hold misses
+     - 0
+     - 0 router violations
+     - 61% of the core
