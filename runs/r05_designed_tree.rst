@@ -10,6 +10,9 @@ west column, of each macro column's bands and of the east column), with the
 tree builder spanning only the tap and gate nets. ``post_cts.tcl`` then
 balances the early sinks before the SDC is read again and timing is repaired.
 The run used the soft blockages of r04 and the same RTL (``LANES`` = 1).
+Its flow was committed in ``3d3a56f`` from the working copy in which the run
+was made, so edits made there afterwards for a further pass may be in that
+commit as well.
 
 The project's clock check on the routed database with its SPEF::
 

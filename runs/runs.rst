@@ -64,7 +64,7 @@ Overflow is from global routing, and area is the standard-cell area.
      - 0 router violations
      - 58% of the core after placement
    * - r05, designed clock tree
-     - ``f0be194`` RTL, flow of ``3d3a56f``
+     - ``f0be194`` RTL, flow as committed in ``3d3a56f`` (see the record)
      - GDS
      - -0.64
      - -8.55
