@@ -55,7 +55,7 @@ Overflow is from global routing, and area is the standard-cell area.
      - not run
      - as r02
    * - r04, soft blockages, stock tree
-     - ``f0be194`` RTL, flow not yet committed
+     - ``fe94236`` RTL, flow not yet committed
      - GDS
      - -1.34
      - -28.19
@@ -64,7 +64,7 @@ Overflow is from global routing, and area is the standard-cell area.
      - 0 router violations
      - 58% of the core after placement
    * - r05, designed clock tree
-     - ``f0be194`` RTL, flow as committed in ``3d3a56f`` (see the record)
+     - ``fe94236`` RTL, flow as committed in ``3d3a56f`` (see the record)
      - GDS
      - -0.64
      - -8.55

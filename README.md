@@ -9,35 +9,38 @@ FFTs in place, and sends 1,024 log-magnitude bins (unsigned Q6.10) out two per
 cycle. Two sets of four two-port 512x32 SRAMs ping-pong between gridding and
 processing. Configuration is over AHB-Lite at 50 MHz.
 
-![Placed layout, run r02](runs/r02_placed.png)
+![Routed layout, run r05](runs/r05_routed.png)
 
-The block is **not signed off**. The RTL, the testbench and placement are in
-place; the clock tree, routing, GDS and the whole sign-off run are open.
+The block is **not signed off**. The RTL, the testbench, placement, the
+designed clock tree, routing and GDS are in place. One whole `signoff` run has
+been made, on the routed layout with the stock clock tree (r04); its misses
+stand in `signoff/pending`. Setup, hold and electrical repair are open.
 
 ## Targets and results
 
-Figures come from commit `10b3de1` and the runs named in the last column
-(records in `runs/`).
+Figures come from the runs named in the last column (records in `runs/`),
+made on the RTL of commit `fe94236`, which has not changed since.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` | 8.0 ns, setup at 1.08 V 125 C with 5% OCV | WNS -0.23 ns placed, ideal clocks | r02 |
+| Core clock `clk` | 8.0 ns, setup at 1.08 V 125 C with 5% OCV | WNS -0.64 ns routed (flow report); sign-off -2.03 ns on r04 | r05, r04 |
 | Fabric clock `hclk` | 20.0 ns | met placed (+9.10 ns) | r02 |
-| Scan shift | 40 ns | not yet timed | |
-| Hold | fast corner, 50 ps | -0.43 ns at SRAM `B_DIN` placed, before repair | r02 |
+| Scan shift | 40 ns | setup met; one output hold miss of -0.028 ns at sign-off | r04 |
+| Hold | fast corner, 50 ps | 7 misses routed (flow report); sign-off -0.29 ns fast on r04 | r05, r04 |
 | Sample input | 3.2 ns input delay, west | +3.36 ns setup, +0.09 ns hold, placed | r02 |
 | Bin output | 4.0 ns output delay, east | +3.00 ns placed; `bin_ready` +1.86 ns | r02 |
 | AHB-Lite | 9 ns input and output, north | +9.10 / +9.49 ns placed | r02 |
-| Clock insertion, skew | at most 2.7 ns, within 0.6 ns | open: a trial stock tree gave 4.45 ns | |
+| Clock insertion | at most 2.7 ns | 2.45 ns (`clk`), 0.84 ns (`hclk`), routed | r05 |
+| Clock skew | within 0.6 ns | 0.53 ns (`clk`), 0.09 ns (`hclk`), routed | r05 |
 | Outline | 1.5:1 at 54% starting utilization | 2,466 x 1,644 um, 54.0% | r02 |
-| Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | held by `make floorplan-check` | r02 |
-| Static IR drop | within 3% per rail | not measured | |
+| Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | held by `make floorplan-check`; nothing on TopMetal2 | r02, r04 |
+| Static IR drop | within 3% per rail | not yet read | |
 | Idle power | at most 15% of sustained | 1.46%, placed, no clock tree (estimate) | r03 |
 | Half-rate power | at most 65% of sustained | 51.4%, placed, no clock tree (estimate) | r03 |
-| Gated flops | at least 90% | 99.38% | r03 |
+| Gated flops | at least 90% | 99.38% | r03, r04 |
 | Latency | at most 8,000 cycles | 7,764 cycles (`bench_latency_cycles`) | r02 |
 | Processing | at most 10,000 cycles | 7,761 cycles (`bench_process_cycles`) | r02 |
-| Cells | at most 64,000 planned | 60,553 logic cells (flat, LANES 1) | r02 |
+| Cells | at most 64,000 planned | 60,553 logic cells (flat, `LANES` = 1) | r02 |
 
 ## What is closed and what is open
 
@@ -45,14 +48,26 @@ Closed:
 - The specification, interface note, arithmetic note and review table (`doc/`).
 - The bit-exact reference model and its vectors (`model/`, `tests/cases/`).
 - The RTL at full size with `LANES` = 1, and a testbench of ten runs that
-  passes on it.
-- Constraints for the `func` and `shift` modes, and the flow through
-  placement with scan chains, on the designed floorplan.
+  passes on it, with coverage (99.6% of lines) and mutants in CI.
+- Constraints for the `func` and `shift` modes, the floorplan, power grid,
+  scan chains, the designed clock tree, routing and GDS.
+- On the first whole sign-off run (r04): bench, gatesim, coverage, mutants,
+  size, equivalence, routing, antenna, LVS, grid, macros, placement, corners,
+  constraints and exceptions pass.
+
+Flat timing across levels and a shared IR-drop budget do not apply, because
+the block is one level with no hardened partition.
 
 Open:
-- The designed clock tree (trunk, branch gates, early SRAM clock tap).
-- Routing, GDS, hand-off views and a whole `signoff` run.
-- Power, IR drop, and the project's own scripts on the final layout.
+- Setup, hold, slew and capacitance repair on the routed layout
+  (`signoff/pending`), and a whole sign-off run on the designed tree (r05).
+- The DRC, power and IR results of the whole run, the hand-off views
+  (`make views`), and the power checks on the routed layout.
+- RTL freeze has not been declared.
+- Three mutants survive. Two change nothing that any input can reach (the
+  clear address is already 0 when a clear begins; a pool select register is
+  always loaded before it is read), and one is in the stride doubling of the
+  dispersion lanes, which `LANES` = 1 never uses.
 
 ## Tools
 
@@ -79,4 +94,8 @@ the floorplan check. Other targets:
 | `make unit-cells` | Cells by unit from a hierarchical synthesis |
 | `make picture` | Layout picture of a database |
 | `make cases` | Table modules and bench vectors from the model |
+| `make views` | Hand-off views (GDS, abstract LEF, Liberty, netlist, SPEF, SDC) |
+| `make checks` | The project's own checks on the final layout |
+| `make signoff` | The layout from the checkout, `signoff`, and the project's checks |
+| `make report-ports` | Worst slack of each interface on a database |
 | `make model-test` | The model's own tests |
