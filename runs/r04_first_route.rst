@@ -79,6 +79,46 @@ their flops and the SRAM clocks tapped early, so that no delay chain is needed
 at the root. This run was made from the flow with the soft blockages and the
 stock tree, before those changes were committed.
 
+Whole sign-off run
+------------------
+
+``signoff run signoff/redwing_nufft.toml -j 6 -D results=...`` on this layout
+(commit ``c780c2a`` of the project, 81 minutes)::
+
+    SIGNOFF FAIL redwing_nufft (not signed off): 20 passed; failed: rtl, structure, crossings,
+      power, ir, parasitics, slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
+    PASS  gatesim      20 of 20 items passed, 710 s
+    PASS  lvs          10 of 10 items passed, 725 s
+    PASS  drc          3 of 3 items passed, 4872 s
+    FAIL  slack        34 of 42 items passed, 257 s
+      fail setup/func/slow_1p08V_125C: -2.0319 ns (at least 0), u_sequencer.g_set[0].state[1]$_DFF_PN0_/Q
+        to u_bank_s0_b0.read_pending$_DFF_PN0_/D; 250 of 21080 endpoints miss, by 102.3 ns in all
+      fail hold/func/fast_1p32V_m40C: -0.28588 ns (at least 0), u_gridder.g_lane[0].u_lane.write_data[31]$_DFF_P_/Q
+        to u_bank_s0_b0.u_macro/B_DIN[31]; 321 of 14010 endpoints miss, by 28.65 ns in all
+    FAIL  clocks       14 of 16 items passed, 329 s
+      fail slew/func/typ_1p20V_25C: 243.62 ps (at most 150), u_processor.u_dispersion.running$_DFFE_PN0P_/CLK
+    FAIL  parasitics   0 of 3 items passed, 251 s
+      fail slow_1p08V_125C: 32 of 77640 loaded nets have no or partial parasitics (unrouted or open?):
+        scan_chain_in[0], scan_chain_in[4], scan_chain_in[2], scan_chain_in[1], scan_chain_in[3] and 27 more
+    ERROR power        0 of 1 items passed, 587 s
+      error run: the parasitics do not fit the layout (net scan_in_buffer\[2\] not found)
+
+Every check of function, equivalence, routing, antennas, DRC (main and extra
+rules), LVS, the grid and the macros passed. Of the misses:
+
+* setup, hold, clock-pin slew and electrical follow from the stock tree and
+  from the missing repair after routing, and stand in ``signoff/pending``;
+* parasitics, power and IR fail on the scan chain's own nets, which the
+  stitching script named with brackets (``scan_chain_in[2]``,
+  ``scan_in_buffer[2]``), so that readers of the parasitics take them for bus
+  bits that don't exist. The script now names them without brackets;
+* structure (``haddr[1:0]`` and ``htrans[0]`` unread), crossings
+  (``scan_out[7]`` timed on ``clk``) and rtl (``hresetn`` called synchronous in
+  ``design.json``) were mended in the configuration and the constraints after
+  the run, and have not been run again;
+* record fails because this run was not made with ``--record``, so
+  ``runs/signoff.csv`` does not exist yet.
+
 .. image:: r04_routed.png
 
 The picture is made by ``make picture`` from ``6_final.odb``.
