@@ -72,3 +72,12 @@ Overflow is from global routing, and area is the standard-cell area.
      - 0
      - 0 router violations
      - 61% of the core
+   * - r06, repair after the tree, margins
+     - ``fe94236`` RTL, flow of ``3d3a56f``
+     - GDS
+     - -0.22
+     - -0.92
+     - 0 hold misses
+     - 0
+     - 0 router violations
+     - 62% of the core

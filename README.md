@@ -9,7 +9,7 @@ FFTs in place, and sends 1,024 log-magnitude bins (unsigned Q6.10) out two per
 cycle. Two sets of four two-port 512x32 SRAMs ping-pong between gridding and
 processing. Configuration is over AHB-Lite at 50 MHz.
 
-![Routed layout, run r05](runs/r05_routed.png)
+![Routed layout, run r06](runs/r06_routed.png)
 
 The block is **not signed off**. The RTL, the testbench, placement, the
 designed clock tree, routing and GDS are in place. One whole `signoff` run has
@@ -23,15 +23,15 @@ made on the RTL of commit `fe94236`, which has not changed since.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` | 8.0 ns, setup at 1.08 V 125 C with 5% OCV | WNS -0.64 ns routed (flow report); sign-off -2.03 ns on r04 | r05, r04 |
+| Core clock `clk` | 8.0 ns, setup at 1.08 V 125 C with 5% OCV | WNS -0.22 ns routed (flow report); sign-off -2.03 ns on r04 | r06, r04 |
 | Fabric clock `hclk` | 20.0 ns | met placed (+9.10 ns) | r02 |
 | Scan shift | 40 ns | setup met; one output hold miss of -0.028 ns at sign-off | r04 |
-| Hold | fast corner, 50 ps | 7 misses routed (flow report); sign-off -0.29 ns fast on r04 | r05, r04 |
+| Hold | fast corner, 50 ps | no miss routed (flow report); sign-off -0.29 ns fast on r04 | r06, r04 |
 | Sample input | 3.2 ns input delay, west | +3.36 ns setup, +0.09 ns hold, placed | r02 |
 | Bin output | 4.0 ns output delay, east | +3.00 ns placed; `bin_ready` +1.86 ns | r02 |
 | AHB-Lite | 9 ns input and output, north | +9.10 / +9.49 ns placed | r02 |
-| Clock insertion | at most 2.7 ns | 2.45 ns (`clk`), 0.84 ns (`hclk`), routed | r05 |
-| Clock skew | within 0.6 ns | 0.53 ns (`clk`), 0.09 ns (`hclk`), routed | r05 |
+| Clock insertion | at most 2.7 ns | 2.48 ns (`clk`), 0.83 ns (`hclk`), routed | r06 |
+| Clock skew | within 0.6 ns | 0.55 ns (`clk`), 0.08 ns (`hclk`), routed | r06 |
 | Outline | 1.5:1 at 54% starting utilization | 2,466 x 1,644 um, 54.0% | r02 |
 | Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | held by `make floorplan-check`; nothing on TopMetal2 | r02, r04 |
 | Static IR drop | within 3% per rail | not yet read | |
@@ -59,8 +59,9 @@ Flat timing across levels and a shared IR-drop budget do not apply, because
 the block is one level with no hardened partition.
 
 Open:
-- Setup, hold, slew and capacitance repair on the routed layout
-  (`signoff/pending`), and a whole sign-off run on the designed tree (r05).
+- The last setup misses (-0.22 ns in the register file's gate enables),
+  slew and capacitance repair on the routed layout (`signoff/pending`), and a
+  whole sign-off run on the designed tree (r06).
 - The DRC, power and IR results of the whole run, the hand-off views
   (`make views`), and the power checks on the routed layout.
 - RTL freeze has not been declared.
