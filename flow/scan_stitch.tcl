@@ -205,8 +205,9 @@ dict for {index chain} $chains {
     set port_net [odb::dbNet_create $block "scan_in\[$index\]"]
     $scan_in connect $port_net
   }
-  set previous [odb::dbNet_create $block "scan_chain_in\[$index\]"]
-  port_buffer "scan_in_buffer\[$index\]" [lindex $order 0] $port_net $previous
+  # New names carry no brackets, which the parasitics readers take for bus bits that don't exist.
+  set previous [odb::dbNet_create $block "scan_chain_in_$index"]
+  port_buffer "scan_in_buffer_$index" [lindex $order 0] $port_net $previous
   foreach inst $order {
     [$inst findITerm SCD] connect $previous
     set previous [output_net $inst Q]
@@ -216,7 +217,7 @@ dict for {index chain} $chains {
   set scan_out [$block findBTerm "scan_out\[$index\]"]
   set port_net [$scan_out getNet]
   if {$port_net eq "NULL"} {
-    set port_net [odb::dbNet_create $block "scan_chain_out\[$index\]"]
+    set port_net [odb::dbNet_create $block "scan_chain_out_$index"]
     $scan_out connect $port_net
   }
   foreach iterm [$port_net getITerms] {
@@ -224,7 +225,7 @@ dict for {index chain} $chains {
       odb::dbInst_destroy [$iterm getInst]
     }
   }
-  port_buffer "scan_out_buffer\[$index\]" [lindex $order end] $previous $port_net
+  port_buffer "scan_out_buffer_$index" [lindex $order end] $previous $port_net
 
   puts [format "scan chain %d on %s: %d flops" $index $clock [llength $order]]
   puts $report "chain $index $clock scan_in\[$index\] scan_out\[$index\] [llength $order]"
