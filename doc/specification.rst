@@ -522,7 +522,11 @@ SRAM clock pins about 0.3 ns ahead of the register leaves also eases the
 macros' large input hold times (about 1 ns at the slow corner and 0.4 ns at
 the fast corner).
 
-.. measured: worst setup and hold slack after placement and after routing
+Placed at ``LANES`` = 1, with ideal clocks, the worst setup slack was -0.23 ns
+and the worst hold slack -0.43 ns at an SRAM ``B_DIN`` pin before repair.
+After the designed tree, routing and repair with margins of 0.2 ns (setup) and
+0.1 ns (hold), the flow's report gives a setup WNS of -0.22 ns (TNS -0.92 ns)
+and no hold miss. These figures are the flow's, not yet sign-off's.
 
 Clock tree
 ~~~~~~~~~~
