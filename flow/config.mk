@@ -59,9 +59,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-# Extracted slack came out 0.6 ns under the global route estimate on the long scan enable nets and 50 ps under
-# it on hold, so both are repaired with margin.
-export SETUP_SLACK_MARGIN = 0.2
+# Sign-off's slow corner takes 12% more wire capacitance than the flow's extraction, which cost up to 0.55 ns
+# of setup on long nets, and hold came out 50 ps under the global route estimate. Both are repaired with margin.
+export SETUP_SLACK_MARGIN = 0.5
 export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING

@@ -73,8 +73,10 @@ estimate_parasitics -placement
 
 # REPAIR AT BOTH CORNERS
 # The gate copies load the scan enable and gate enable trees of the placement, so their slew and fanout are
-# repaired before timing.
-repair_design_helper
+# repaired before timing. Nets that slew over half the Liberty limit (1.25 ns) came out up to 0.4 ns slower when
+# extracted than the global route estimate, so they are buffered down to it. Routed loads came out up to a third
+# over the estimate, hence the capacitance margin.
+repair_design -slew_margin 50 -cap_margin 30 -match_cell_footprint
 repair_timing_helper
 detailed_placement
 check_placement -verbose
