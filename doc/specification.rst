@@ -442,7 +442,17 @@ The first synthesis with ``LANES`` = 1 gave 60,553 logic cells in the flat
 netlist and a standard-cell area of about 0.88 mm2, well above the planning
 figure. The core is therefore 2,425.68 x 1,598.64 um (3.88 mm2) and the die
 2,466.00 x 1,644.00 um (4.05 mm2), 1.5:1, at 54.0% starting utilization.
-The outline is to be fixed at RTL freeze, which has not been declared.
+This outline is fixed from RTL freeze on, and the project's sign-off
+configuration bounds the die's area, width and height by it.
+
+RTL freeze
+~~~~~~~~~~
+
+RTL freeze is declared on the RTL as it stands since commit ``fe94236``, with
+``LANES`` = 1, after the first whole pass through scan, clock tree, routing,
+ECO and sign-off. From here on, an RTL change needs a reason from a report, a
+review or a failing test, named in its commit message, and the bench,
+coverage and mutants run again on it.
 
 Placement
 ~~~~~~~~~
@@ -755,5 +765,6 @@ Sign-off names
 
 The limits file also holds the clock periods, the port budgets, the 3% IR-drop
 bar, the top routing layers (Metal5 for signals, TopMetal1 for supplies) and
-the planned size of at most 64,000 cells. The outline joins them at RTL freeze
-as a bound on the die area.
+the planned size of at most 64,000 cells. Since RTL freeze the project's
+sign-off configuration also bounds the die's area, width and height by the
+outline.

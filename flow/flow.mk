@@ -2,12 +2,16 @@ FLOW_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_WORK = $(FLOW_PROJECT)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/redwing_nufft/base
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/redwing_nufft/eco
+ECO_WORK = $(FLOW_PROJECT)/build/eco
 
 # NUM_CORES is pinned so that placement and repair give the same result on every machine.
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base NUM_CORES=8
 
-.PHONY: synth floorplan place cts route final gds views floorplan-check flow-home
+ORFS_ECO = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS))
+
+.PHONY: synth floorplan place cts route final gds eco views floorplan-check flow-home
 
 synth floorplan place cts route gds: flow-home
 	$(ORFS) $@
@@ -15,16 +19,53 @@ synth floorplan place cts route gds: flow-home
 final: flow-home
 	$(ORFS) finish
 
+# ECO
+# The last repair runs on the routed database of the base flow, against the parasitics that sign-off extracts
+# from it, and routes only the nets that it touched (flow/eco.tcl). The sign-off parasitics run reports the
+# base layout's misses and so may fail; the stage goes on only if all three corners' SPEF files were written.
+# The result is the eco variant's 6_1_fill.odb, which the flow's own final report and GDS steps then take up.
+ECO_SPEF = $(ECO_WORK)/parasitics/parasitics
+
+# The stage runs again only when the content of its inputs changes: the routed database, the SDC files and
+# eco.tcl.
+ECO_INPUTS = $(FLOW_PROJECT)/flow/eco.tcl $(FLOW_PROJECT)/constraints/func.sdc $(FLOW_PROJECT)/constraints/shift.sdc \
+	$(FLOW_RESULTS)/6_final.odb
+
+eco: gds
+	@key=$$(cat $(ECO_INPUTS) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/inputs.sha256 2>/dev/null)" = "$$key" ]; then \
+	  echo "eco: inputs unchanged, $(ECO_RESULTS) kept"; \
+	else \
+	  $(MAKE) --no-print-directory -f $(FLOW_PROJECT)/Makefile eco-run && echo $$key > $(ECO_RESULTS)/inputs.sha256; \
+	fi
+
+.PHONY: eco-run
+eco-run:
+	rm -rf $(ECO_RESULTS) $(ECO_WORK)
+	mkdir -p $(ECO_RESULTS) $(ECO_WORK)
+	-signoff run signoff/redwing_nufft.toml -j 8 --only parasitics -D results=$(FLOW_RESULTS) \
+		--out $(ECO_WORK)/parasitics > $(ECO_WORK)/parasitics.log 2>&1
+	for corner in slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C; do \
+	  test -s $(ECO_SPEF)/$$corner.spef || { echo "no sign-off SPEF for $$corner"; exit 1; }; \
+	done
+	ECO_INPUT=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(FLOW_PROJECT)/constraints/func.sdc \
+		ECO_SHIFT_SDC=$(FLOW_PROJECT)/constraints/shift.sdc ECO_SPEF_DIR=$(ECO_SPEF) \
+		ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORTS=$(ECO_WORK)/reports \
+		openroad -exit -no_splash -no_init $(FLOW_PROJECT)/flow/eco.tcl > $(ECO_WORK)/eco.log 2>&1
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
+	$(ORFS_ECO) do-6_report do-gds
+
 # HAND-OFF VIEWS
 # One openroad session for each corner and mode: Liberty and SPEF at slow and fast in func, the SDC of both modes,
 # the abstract and the netlist once.
 VIEWS = $(FLOW_PROJECT)/build/views
 
-views: gds
+views: eco
 	mkdir -p $(VIEWS)
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/redwing_nufft.gds
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/redwing_nufft.gds
 	for view in slow/func fast/func slow/shift; do \
-	  VIEWS_CORNER=$${view%/*} VIEWS_MODE=$${view#*/} VIEWS_DIR=$(VIEWS) FINAL_ODB=$(FLOW_RESULTS)/6_final.odb \
+	  VIEWS_CORNER=$${view%/*} VIEWS_MODE=$${view#*/} VIEWS_DIR=$(VIEWS) FINAL_ODB=$(ECO_RESULTS)/6_final.odb \
 	    openroad -exit -no_splash -no_init $(FLOW_PROJECT)/flow/views.tcl || exit 1; \
 	done
 

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [vars]
-results = "build/flow/results/ihp-sg13g2/redwing_nufft/base"
+results = "build/flow/results/ihp-sg13g2/redwing_nufft/eco"
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -57,3 +57,17 @@ reason = "four-phase request and acknowledge of the register crossing"
 scheme = "qualified"
 from = ["u_ahb_slave.bus_address", "u_ahb_slave.bus_write", "u_ahb_slave.bus_write_data", "u_reg_file.bus_read_data", "u_reg_file.bus_error"]
 reason = "held stable while the request or acknowledge is high and taken once its synchronized copy rises"
+
+# OUTLINE
+# Fixed at RTL freeze: die 2,466.00 x 1,644.00 um, 1.5:1, at 54.0% starting utilization (Specification, Outline).
+[[goal]]
+figure = "die_area_um2"
+max = 4054104.0
+
+[[goal]]
+figure = "die_width_um"
+max = 2466.0
+
+[[goal]]
+figure = "die_height_um"
+max = 1644.0

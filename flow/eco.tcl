@@ -1,0 +1,261 @@
+# ECO ON THE ROUTED DATABASE
+# Repairs the last slew, capacitance, setup and hold misses of the routed layout against the parasitics that
+# sign-off extracts (slow corner: max RC, fast corner: min RC), then routes only the nets that the repair touched.
+# Inputs come from the environment: ECO_INPUT (routed database), ECO_SDC and ECO_SHIFT_SDC (the two modes' SDC
+# files), ECO_SPEF_DIR (sign-off's parasitics folder), ECO_OUTPUT (database to write) and ECO_REPORTS (folder for
+# reports).
+set project [file dirname [file dirname [file normalize [info script]]]]
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
+set reports $::env(ECO_REPORTS)
+file mkdir $reports
+# The thread count is pinned, so that the repair and the router give the same result on every machine.
+set_thread_count 8
+
+# DESIGN AT THREE CORNERS
+# The typical corner is loaded for the clock-pin slew limit, which holds there.
+define_corners slow fast typ
+foreach library [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib ${sram}_slow_1p08V_125C.lib] {
+  read_liberty -corner slow $library
+}
+foreach library [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib ${sram}_fast_1p32V_m55C.lib] {
+  read_liberty -corner fast $library
+}
+foreach library [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib ${sram}_typ_1p20V_25C.lib] {
+  read_liberty -corner typ $library
+}
+read_db $::env(ECO_INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+# The platform's own exclusions: clock gates and the latch stay as instantiated.
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# Nets that the repair adds or changes have no extracted parasitics until sign-off extracts again, and are
+# timed from wire load (EST-0027): a placement estimate on top of the SPEF leaves the buffer insertion below in
+# an inconsistent state (EST-0104).
+read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+read_spef -corner typ $::env(ECO_SPEF_DIR)/typ_1p20V_25C.spef
+
+proc eco_report {stage} {
+  set file $::reports/$stage.rpt
+  set out [open $file w]
+  puts $out "setup WNS (slow) [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, TNS [format %.3f [expr {[sta::total_negative_slack_cmd max] * 1e9}]] ns"
+  puts $out "hold WNS (fast) [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns, TNS [format %.3f [expr {[sta::total_negative_slack_cmd min] * 1e9}]] ns"
+  puts $out "slew misses [sta::max_slew_violation_count], capacitance misses [sta::max_capacitance_violation_count]"
+  close $out
+  report_check_types -max_slew -max_capacitance -violators > $::reports/${stage}_electrical.rpt
+  puts "eco $stage: [string map {\n { / }} [string trim [read [set in [open $file]]]]]"
+  close $in
+}
+eco_report before
+
+# SNAPSHOT
+# Each net's pins with their cell, cell type and place, so that every net the repair touches is found afterwards.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set block [ord::get_db_block]
+set ::placed [dict create]
+foreach inst [$block getInsts] {
+  dict set ::placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set before [$net getName] [net_signature $net]
+}
+
+# ROOM FOR THE REPAIR
+# Fill cells leave, so that new and larger cells find room; the global routes stay for the incremental router.
+remove_fillers
+global_route -start_incremental
+
+# CLOCK-PIN SLEW
+# Sign-off holds each register and macro clock pin to 150 ps of slew at the typical corner, and the repair below
+# leaves clock nets alone. Pins over 130 ps at typical, which the tree's routed leaves leave on a few long
+# branches, get a buffer of their own at their centre.
+proc typical_slew {pin} {
+  array set keys {-scenes typ}
+  set scenes [sta::parse_scenes_or_all keys]
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scenes max 0 6])}]
+    }
+  }
+  return $worst
+}
+set clock_pins [sta::all_registers -clock_pins]
+foreach macro [get_cells -hierarchical *u_macro] {
+  foreach name {A_CLK B_CLK} {
+    lappend clock_pins [get_pins [get_full_name $macro]/$name]
+  }
+}
+set slow_pins [dict create]
+foreach pin $clock_pins {
+  set slew [typical_slew $pin]
+  if {$slew > 0.130} {
+    puts "eco: clock pin [get_full_name $pin] at [format %.3f $slew] ns typical"
+    dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set clock_buffers 0
+dict for {net pins} $slow_pins {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set location [[[sta::sta_to_db_pin $pin] getInst] getLocation]
+    set x [expr {$x + [lindex $location 0] / double([$block getDbUnitsPerMicron]) / [llength $pins]}]
+    set y [expr {$y + [lindex $location 1] / double([$block getDbUnitsPerMicron]) / [llength $pins]}]
+  }
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list $x $y] \
+    -buffer_name clock_slew -net_name clock_slew_net
+  incr clock_buffers
+}
+puts "eco: $clock_buffers clock slew buffers"
+
+# REPAIR
+# Margins are small, since the parasitics are sign-off's own: 10% on slew and capacitance, 50 ps on setup and
+# 30 ps on hold.
+repair_design -slew_margin 10 -cap_margin 10
+
+# Where routed wires run longer than repair_design's Steiner estimate, it sees no need to buffer, and the miss
+# stays. The driver of each pin still over its slew or capacitance limit is then sized up a step of the same
+# footprint, or buffered where it has no larger size, for up to three rounds.
+proc electrical_violators {} {
+  report_check_types -max_slew -max_capacitance -violators > $::reports/violators.rpt
+  set in [open $::reports/violators.rpt]
+  set pins {}
+  foreach line [split [read $in] "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  close $in
+  return [lsort -unique $pins]
+}
+proc next_size {master} {
+  if {![regexp {^(.*)_(\d+)$} $master -> stem drive]} {
+    return ""
+  }
+  set best ""
+  foreach cell [get_lib_cells -quiet ${stem}_*] {
+    set name [get_name $cell]
+    if {[regexp "^${stem}_(\\d+)\$" $name -> other] && $other > $drive
+        && $name ni {sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1}
+        && ($best eq "" || $other < [lindex $best 0])} {
+      set best [list $other $name]
+    }
+  }
+  return [lindex $best 1]
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set drivers {}
+  foreach name [electrical_violators] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      lappend drivers $driver
+    }
+  }
+  set sized 0
+  set buffered 0
+  foreach driver [lsort -unique $drivers] {
+    set cell [get_cells -of_objects $driver]
+    set larger [next_size [get_name [get_lib_cells -of_objects $cell]]]
+    if {$larger ne ""} {
+      replace_cell $cell $larger
+      incr sized
+    } elseif {![string match RM_* [get_name [get_lib_cells -of_objects $cell]]]} {
+      # A cell without a larger size gets a buffer beside it that takes over its whole load.
+      set location [[[sta::sta_to_db_pin $driver] getInst] getLocation]
+      set micron [expr {double([$::block getDbUnitsPerMicron])}]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $driver] \
+        -location [list [expr {[lindex $location 0] / $micron}] [expr {[lindex $location 1] / $micron}]] \
+        -buffer_name eco_drive -net_name eco_drive_net
+      incr buffered
+    }
+  }
+  puts "eco: round $round sized up $sized drivers and buffered $buffered"
+  if {$sized + $buffered == 0} {
+    break
+  }
+}
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.03 -verbose
+eco_report repaired
+
+# SHIFT MODE HOLD
+# The shift mode's constraints are read over the func mode's, which replaces the clocks, the case analysis and
+# the port delays, so that hold is repaired on the scan ports and chains too. Exceptions of the func mode stay
+# loaded and may hide a shift path from this repair; sign-off times each mode on its own.
+read_sdc $::env(ECO_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin 0.03 -verbose
+eco_report shift
+
+# LEGALIZATION
+# Only new and resized cells move: every other cell is locked while the detailed placer runs.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::placed $name]
+      && [dict get $::placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    lappend locked $inst
+  }
+}
+foreach inst $locked {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTING OF THE TOUCHED NETS
+set touched 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+puts "eco: $touched nets to route again"
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+set route_args [list -output_drc $reports/route_drc.rpt -output_maze $reports/maze.log -verbose 1]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $reports/antennas.log
+
+# FILL AND SUPPLIES
+filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+global_connect
+write_db $::env(ECO_OUTPUT)
