@@ -1,8 +1,8 @@
 # ECO ON THE ROUTED DATABASE
 # Repairs the last slew, capacitance, setup and hold misses of the routed layout against the parasitics that
 # sign-off extracts (slow corner: max RC, fast corner: min RC), then routes only the nets that the repair touched.
-# Inputs come from the environment: ECO_INPUT (routed database), ECO_SDC and ECO_SHIFT_SDC (the two modes' SDC
-# files), ECO_SPEF_DIR (sign-off's parasitics folder), ECO_OUTPUT (database to write) and ECO_REPORTS (folder for
+# Inputs come from the environment: ECO_INPUT (routed database), ECO_MODE (func or shift), ECO_SDC (that mode's
+# SDC), ECO_SPEF_DIR (sign-off's parasitics folder), ECO_OUTPUT (database to write) and ECO_REPORTS (folder for
 # reports).
 set project [file dirname [file dirname [file normalize [info script]]]]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -38,15 +38,20 @@ read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
 read_spef -corner typ $::env(ECO_SPEF_DIR)/typ_1p20V_25C.spef
 
+# Worst slack and total negative slack in ns, and the electrical misses, into a report of the stage.
+proc ns {seconds} {
+  return [format %.3f [expr {$seconds * 1e9}]]
+}
 proc eco_report {stage} {
   set file $::reports/$stage.rpt
   set out [open $file w]
-  puts $out "setup WNS (slow) [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, TNS [format %.3f [expr {[sta::total_negative_slack_cmd max] * 1e9}]] ns"
-  puts $out "hold WNS (fast) [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns, TNS [format %.3f [expr {[sta::total_negative_slack_cmd min] * 1e9}]] ns"
+  puts $out "setup WNS (slow) [ns [sta::worst_slack_cmd max]] ns, TNS [ns [sta::total_negative_slack_cmd max]] ns"
+  puts $out "hold WNS (fast) [ns [sta::worst_slack_cmd min]] ns, TNS [ns [sta::total_negative_slack_cmd min]] ns"
   puts $out "slew misses [sta::max_slew_violation_count], capacitance misses [sta::max_capacitance_violation_count]"
   close $out
   report_check_types -max_slew -max_capacitance -violators > $::reports/${stage}_electrical.rpt
-  puts "eco $stage: [string map {\n { / }} [string trim [read [set in [open $file]]]]]"
+  set in [open $file]
+  puts "eco $stage: [string map {\n { / }} [string trim [read $in]]]"
   close $in
 }
 eco_report before
@@ -57,7 +62,8 @@ proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
+    set master [[$inst getMaster] getName]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/$master/[$inst getLocation]/[$inst getOrient]"
   }
   foreach bterm [$net getBTerms] {
     lappend pins [$bterm getName]
@@ -82,131 +88,131 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-# CLOCK-PIN SLEW
-# Sign-off holds each register and macro clock pin to 150 ps of slew at the typical corner, and the repair below
-# leaves clock nets alone. Pins over 130 ps at typical, which the tree's routed leaves leave on a few long
-# branches, get a buffer of their own at their centre.
-proc typical_slew {pin} {
-  array set keys {-scenes typ}
-  set scenes [sta::parse_scenes_or_all keys]
-  set worst 0.0
-  foreach vertex [$pin vertices] {
-    foreach edge {rise fall} {
-      set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scenes max 0 6])}]
+# MODE
+# The func mode gets every repair. The shift mode runs as a second round on the func round's result and repairs
+# hold only, mainly from the scan inputs into the first flop of each chain, which the func mode bounds without a
+# hold check. The two modes can't share a session: the port delays of one can't be unset for the other.
+if {$::env(ECO_MODE) eq "func"} {
+  # CLOCK-PIN SLEW
+  # Sign-off holds each register and macro clock pin to 150 ps of slew at the typical corner, and the repair below
+  # leaves clock nets alone. Pins over 130 ps at typical, which the tree's routed leaves leave on a few long
+  # branches, get a buffer of their own at their centre.
+  proc typical_slew {pin} {
+    array set keys {-scenes typ}
+    set scenes [sta::parse_scenes_or_all keys]
+    set worst 0.0
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scenes max 0 6])}]
+      }
+    }
+    return $worst
+  }
+  set clock_pins [sta::all_registers -clock_pins]
+  foreach macro [get_cells -hierarchical *u_macro] {
+    foreach name {A_CLK B_CLK} {
+      lappend clock_pins [get_pins [get_full_name $macro]/$name]
     }
   }
-  return $worst
-}
-set clock_pins [sta::all_registers -clock_pins]
-foreach macro [get_cells -hierarchical *u_macro] {
-  foreach name {A_CLK B_CLK} {
-    lappend clock_pins [get_pins [get_full_name $macro]/$name]
+  set slow_pins [dict create]
+  foreach pin $clock_pins {
+    set slew [typical_slew $pin]
+    if {$slew > 0.130} {
+      puts "eco: clock pin [get_full_name $pin] at [format %.3f $slew] ns typical"
+      dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
+    }
   }
-}
-set slow_pins [dict create]
-foreach pin $clock_pins {
-  set slew [typical_slew $pin]
-  if {$slew > 0.130} {
-    puts "eco: clock pin [get_full_name $pin] at [format %.3f $slew] ns typical"
-    dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
+  set clock_buffers 0
+  dict for {net pins} $slow_pins {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set location [[[sta::sta_to_db_pin $pin] getInst] getLocation]
+      set x [expr {$x + [lindex $location 0] / double([$block getDbUnitsPerMicron]) / [llength $pins]}]
+      set y [expr {$y + [lindex $location 1] / double([$block getDbUnitsPerMicron]) / [llength $pins]}]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list $x $y] \
+      -buffer_name clock_slew -net_name clock_slew_net
+    incr clock_buffers
   }
-}
-set clock_buffers 0
-dict for {net pins} $slow_pins {
-  set x 0.0
-  set y 0.0
-  foreach pin $pins {
-    set location [[[sta::sta_to_db_pin $pin] getInst] getLocation]
-    set x [expr {$x + [lindex $location 0] / double([$block getDbUnitsPerMicron]) / [llength $pins]}]
-    set y [expr {$y + [lindex $location 1] / double([$block getDbUnitsPerMicron]) / [llength $pins]}]
-  }
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list $x $y] \
-    -buffer_name clock_slew -net_name clock_slew_net
-  incr clock_buffers
-}
-puts "eco: $clock_buffers clock slew buffers"
+  puts "eco: $clock_buffers clock slew buffers"
 
-# REPAIR
-# Margins are small, since the parasitics are sign-off's own: 10% on slew and capacitance, 50 ps on setup and
-# 30 ps on hold.
-repair_design -slew_margin 10 -cap_margin 10
+  # REPAIR
+  # Margins are small, since the parasitics are sign-off's own: 10% on slew and capacitance, 50 ps on setup and
+  # 30 ps on hold.
+  repair_design -slew_margin 10 -cap_margin 10
 
-# Where routed wires run longer than repair_design's Steiner estimate, it sees no need to buffer, and the miss
-# stays. The driver of each pin still over its slew or capacitance limit is then sized up a step of the same
-# footprint, or buffered where it has no larger size, for up to three rounds.
-proc electrical_violators {} {
-  report_check_types -max_slew -max_capacitance -violators > $::reports/violators.rpt
-  set in [open $::reports/violators.rpt]
-  set pins {}
-  foreach line [split [read $in] "\n"] {
-    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
-      lappend pins $name
+  # Where routed wires run longer than repair_design's Steiner estimate, it sees no need to buffer, and the miss
+  # stays. The driver of each pin still over its slew or capacitance limit is then sized up a step of the same
+  # footprint, or buffered where it has no larger size, for up to three rounds.
+  proc electrical_violators {} {
+    report_check_types -max_slew -max_capacitance -violators > $::reports/violators.rpt
+    set in [open $::reports/violators.rpt]
+    set pins {}
+    foreach line [split [read $in] "\n"] {
+      if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+        lappend pins $name
+      }
+    }
+    close $in
+    return [lsort -unique $pins]
+  }
+  proc next_size {master} {
+    if {![regexp {^(.*)_(\d+)$} $master -> stem drive]} {
+      return ""
+    }
+    set best ""
+    foreach cell [get_lib_cells -quiet ${stem}_*] {
+      set name [get_name $cell]
+      if {[regexp "^${stem}_(\\d+)\$" $name -> other] && $other > $drive
+          && $name ni {sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1}
+          && ($best eq "" || $other < [lindex $best 0])} {
+        set best [list $other $name]
+      }
+    }
+    return [lindex $best 1]
+  }
+  for {set round 1} {$round <= 3} {incr round} {
+    set drivers {}
+    foreach name [electrical_violators] {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        lappend drivers $driver
+      }
+    }
+    set sized 0
+    set buffered 0
+    foreach driver [lsort -unique $drivers] {
+      set cell [get_cells -of_objects $driver]
+      set larger [next_size [get_name [get_lib_cells -of_objects $cell]]]
+      if {$larger ne ""} {
+        replace_cell $cell $larger
+        incr sized
+      } elseif {![string match RM_* [get_name [get_lib_cells -of_objects $cell]]]} {
+        # A cell without a larger size gets a buffer beside it that takes over its whole load.
+        set location [[[sta::sta_to_db_pin $driver] getInst] getLocation]
+        set micron [expr {double([$::block getDbUnitsPerMicron])}]
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $driver] \
+          -location [list [expr {[lindex $location 0] / $micron}] [expr {[lindex $location 1] / $micron}]] \
+          -buffer_name eco_drive -net_name eco_drive_net
+        incr buffered
+      }
+    }
+    puts "eco: round $round sized up $sized drivers and buffered $buffered"
+    if {$sized + $buffered == 0} {
+      break
     }
   }
-  close $in
-  return [lsort -unique $pins]
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin 0.03 -verbose
+  eco_report repaired
+} else {
+  repair_timing -hold -hold_margin 0.03 -verbose
+  eco_report repaired
 }
-proc next_size {master} {
-  if {![regexp {^(.*)_(\d+)$} $master -> stem drive]} {
-    return ""
-  }
-  set best ""
-  foreach cell [get_lib_cells -quiet ${stem}_*] {
-    set name [get_name $cell]
-    if {[regexp "^${stem}_(\\d+)\$" $name -> other] && $other > $drive
-        && $name ni {sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1}
-        && ($best eq "" || $other < [lindex $best 0])} {
-      set best [list $other $name]
-    }
-  }
-  return [lindex $best 1]
-}
-for {set round 1} {$round <= 3} {incr round} {
-  set drivers {}
-  foreach name [electrical_violators] {
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL" || $pin eq ""} {
-      continue
-    }
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-      lappend drivers $driver
-    }
-  }
-  set sized 0
-  set buffered 0
-  foreach driver [lsort -unique $drivers] {
-    set cell [get_cells -of_objects $driver]
-    set larger [next_size [get_name [get_lib_cells -of_objects $cell]]]
-    if {$larger ne ""} {
-      replace_cell $cell $larger
-      incr sized
-    } elseif {![string match RM_* [get_name [get_lib_cells -of_objects $cell]]]} {
-      # A cell without a larger size gets a buffer beside it that takes over its whole load.
-      set location [[[sta::sta_to_db_pin $driver] getInst] getLocation]
-      set micron [expr {double([$::block getDbUnitsPerMicron])}]
-      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $driver] \
-        -location [list [expr {[lindex $location 0] / $micron}] [expr {[lindex $location 1] / $micron}]] \
-        -buffer_name eco_drive -net_name eco_drive_net
-      incr buffered
-    }
-  }
-  puts "eco: round $round sized up $sized drivers and buffered $buffered"
-  if {$sized + $buffered == 0} {
-    break
-  }
-}
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.03 -verbose
-eco_report repaired
-
-# SHIFT MODE HOLD
-# The shift mode's constraints are read over the func mode's, which replaces the clocks, the case analysis and
-# the port delays, so that hold is repaired on the scan ports and chains too. Exceptions of the func mode stay
-# loaded and may hide a shift path from this repair; sign-off times each mode on its own.
-read_sdc $::env(ECO_SHIFT_SDC)
-set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin 0.03 -verbose
-eco_report shift
 
 # LEGALIZATION
 # Only new and resized cells move: every other cell is locked while the detailed placer runs.

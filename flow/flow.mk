@@ -21,8 +21,9 @@ final: flow-home
 
 # ECO
 # The last repair runs on the routed database of the base flow, against the parasitics that sign-off extracts
-# from it, and routes only the nets that it touched (flow/eco.tcl). The sign-off parasitics run reports the
-# base layout's misses and so may fail; the stage goes on only if all three corners' SPEF files were written.
+# from it, and routes only the nets that it touched (flow/eco.tcl): a round in the func mode, then a hold round
+# in the shift mode. The sign-off parasitics run reports the base layout's misses and so may fail; the stage
+# goes on only if all three corners' SPEF files were written.
 # The result is the eco variant's 6_1_fill.odb, which the flow's own final report and GDS steps then take up.
 ECO_SPEF = $(ECO_WORK)/parasitics/parasitics
 
@@ -48,10 +49,12 @@ eco-run:
 	for corner in slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C; do \
 	  test -s $(ECO_SPEF)/$$corner.spef || { echo "no sign-off SPEF for $$corner"; exit 1; }; \
 	done
-	ECO_INPUT=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(FLOW_PROJECT)/constraints/func.sdc \
-		ECO_SHIFT_SDC=$(FLOW_PROJECT)/constraints/shift.sdc ECO_SPEF_DIR=$(ECO_SPEF) \
-		ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORTS=$(ECO_WORK)/reports \
-		openroad -exit -no_splash -no_init $(FLOW_PROJECT)/flow/eco.tcl > $(ECO_WORK)/eco.log 2>&1
+	ECO_MODE=func ECO_INPUT=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(FLOW_PROJECT)/constraints/func.sdc \
+		ECO_SPEF_DIR=$(ECO_SPEF) ECO_OUTPUT=$(ECO_WORK)/func.odb ECO_REPORTS=$(ECO_WORK)/reports_func \
+		openroad -exit -no_splash -no_init $(FLOW_PROJECT)/flow/eco.tcl > $(ECO_WORK)/eco_func.log 2>&1
+	ECO_MODE=shift ECO_INPUT=$(ECO_WORK)/func.odb ECO_SDC=$(FLOW_PROJECT)/constraints/shift.sdc \
+		ECO_SPEF_DIR=$(ECO_SPEF) ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORTS=$(ECO_WORK)/reports_shift \
+		openroad -exit -no_splash -no_init $(FLOW_PROJECT)/flow/eco.tcl > $(ECO_WORK)/eco_shift.log 2>&1
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
 	$(ORFS_ECO) do-6_report do-gds
