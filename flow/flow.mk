@@ -22,10 +22,12 @@ final: flow-home
 # ECO
 # The last repair runs on the routed database of the base flow, against the parasitics that sign-off extracts
 # from it, and routes only the nets that it touched (flow/eco.tcl): a round in the func mode, then a hold round
-# in the shift mode. The sign-off parasitics run reports the base layout's misses and so may fail; the stage
-# goes on only if all three corners' SPEF files were written.
-# The result is the eco variant's 6_1_fill.odb, which the flow's own final report and GDS steps then take up.
-ECO_SPEF = $(ECO_WORK)/parasitics/parasitics
+# in the shift mode. Nets that a round adds are timed from wire load until they are extracted, so a second
+# round repairs them against sign-off's extraction of the first round's result. Each sign-off parasitics run
+# reports the misses of the layout before it and so may fail; a round goes on only if all three corners' SPEF
+# files were written. The last round's result is the eco variant's 6_1_fill.odb, which the flow's own final
+# report and GDS steps then take up.
+ECO_ROUNDS = 2
 
 # The stage runs again only when the content of its inputs changes: the routed database, the SDC files and
 # eco.tcl.
@@ -33,31 +35,47 @@ ECO_INPUTS = $(FLOW_PROJECT)/flow/eco.tcl $(FLOW_PROJECT)/constraints/func.sdc $
 	$(FLOW_RESULTS)/6_final.odb
 
 eco: gds
-	@key=$$(cat $(ECO_INPUTS) | sha256sum | cut -d' ' -f1); \
+	@key=$$(echo $(ECO_ROUNDS) | cat - $(ECO_INPUTS) | sha256sum | cut -d' ' -f1); \
 	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/inputs.sha256 2>/dev/null)" = "$$key" ]; then \
 	  echo "eco: inputs unchanged, $(ECO_RESULTS) kept"; \
 	else \
 	  $(MAKE) --no-print-directory -f $(FLOW_PROJECT)/Makefile eco-run && echo $$key > $(ECO_RESULTS)/inputs.sha256; \
 	fi
 
-.PHONY: eco-run
+.PHONY: eco-run eco-round
 eco-run:
 	rm -rf $(ECO_RESULTS) $(ECO_WORK)
-	mkdir -p $(ECO_RESULTS) $(ECO_WORK)
-	-signoff run signoff/redwing_nufft.toml -j 8 --only parasitics -D results=$(FLOW_RESULTS) \
-		--out $(ECO_WORK)/parasitics > $(ECO_WORK)/parasitics.log 2>&1
-	for corner in slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C; do \
-	  test -s $(ECO_SPEF)/$$corner.spef || { echo "no sign-off SPEF for $$corner"; exit 1; }; \
+	mkdir -p $(ECO_RESULTS) $(ECO_WORK)/round0
+	ln -s $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/1_2_yosys.v $(ECO_WORK)/round0/
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  $(MAKE) --no-print-directory -f $(FLOW_PROJECT)/Makefile eco-round ECO_ROUND=$$round || exit 1; \
 	done
-	ECO_MODE=func ECO_INPUT=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(FLOW_PROJECT)/constraints/func.sdc \
-		ECO_SPEF_DIR=$(ECO_SPEF) ECO_OUTPUT=$(ECO_WORK)/func.odb ECO_REPORTS=$(ECO_WORK)/reports_func \
-		openroad -exit -no_splash -no_init $(FLOW_PROJECT)/flow/eco.tcl > $(ECO_WORK)/eco_func.log 2>&1
-	ECO_MODE=shift ECO_INPUT=$(ECO_WORK)/func.odb ECO_SDC=$(FLOW_PROJECT)/constraints/shift.sdc \
-		ECO_SPEF_DIR=$(ECO_SPEF) ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORTS=$(ECO_WORK)/reports_shift \
-		openroad -exit -no_splash -no_init $(FLOW_PROJECT)/flow/eco.tcl > $(ECO_WORK)/eco_shift.log 2>&1
+	cp $(ECO_WORK)/round$(ECO_ROUNDS)/6_final.odb $(ECO_RESULTS)/6_1_fill.odb
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
 	$(ORFS_ECO) do-6_report do-gds
+
+# One round, ECO_ROUND, on the result of the round before it.
+ECO_LAST = $(ECO_WORK)/round$(shell echo $$(($(ECO_ROUND) - 1)))
+ECO_THIS = $(ECO_WORK)/round$(ECO_ROUND)
+
+eco-round:
+	rm -rf $(ECO_THIS)
+	mkdir -p $(ECO_THIS)
+	-signoff run signoff/redwing_nufft.toml -j 8 --only parasitics -D results=$(ECO_LAST) \
+		--out $(ECO_THIS)/parasitics > $(ECO_THIS)/parasitics.log 2>&1
+	for corner in slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C; do \
+	  test -s $(ECO_THIS)/parasitics/parasitics/$$corner.spef || { echo "no sign-off SPEF for $$corner"; exit 1; }; \
+	done
+	ECO_MODE=func ECO_INPUT=$(ECO_LAST)/6_final.odb ECO_SDC=$(FLOW_PROJECT)/constraints/func.sdc \
+		ECO_SPEF_DIR=$(ECO_THIS)/parasitics/parasitics ECO_OUTPUT=$(ECO_THIS)/func.odb \
+		ECO_REPORTS=$(ECO_THIS)/reports_func \
+		openroad -exit -no_splash -no_init $(FLOW_PROJECT)/flow/eco.tcl > $(ECO_THIS)/eco_func.log 2>&1
+	ECO_MODE=shift ECO_INPUT=$(ECO_THIS)/func.odb ECO_SDC=$(FLOW_PROJECT)/constraints/shift.sdc \
+		ECO_SPEF_DIR=$(ECO_THIS)/parasitics/parasitics ECO_OUTPUT=$(ECO_THIS)/6_final.odb \
+		ECO_REPORTS=$(ECO_THIS)/reports_shift \
+		openroad -exit -no_splash -no_init $(FLOW_PROJECT)/flow/eco.tcl > $(ECO_THIS)/eco_shift.log 2>&1
+	ln -s $(FLOW_RESULTS)/1_2_yosys.v $(ECO_THIS)/
 
 # HAND-OFF VIEWS
 # One openroad session for each corner and mode: Liberty and SPEF at slow and fast in func, the SDC of both modes,
