@@ -71,9 +71,10 @@ The two clocks are asynchronous, and the chip needs no timing between them at
 the block's pins. The SRAM clock pins are tapped about 0.3 ns ahead of the
 register leaves, and that offset is inside the skew figure.
 
-On the routed layout the largest insertion delay over both corners and modes
-is 2.48 ns on ``clk`` and 0.83 ns on ``hclk``, with skews of 0.55 ns and
-0.08 ns (extracted with the flow's rules).
+On the routed layout after the ECO (run r08) the largest insertion delay over
+both corners and modes is 2.557 ns on ``clk`` and 0.840 ns on ``hclk``, with
+skews of 0.616 ns and 0.086 ns (sign-off's parasitics). The ``clk`` skew is
+16 ps over its limit and is an open item.
 
 Resets
 ------

@@ -534,9 +534,13 @@ the fast corner).
 
 Placed at ``LANES`` = 1, with ideal clocks, the worst setup slack was -0.23 ns
 and the worst hold slack -0.43 ns at an SRAM ``B_DIN`` pin before repair.
-After the designed tree, routing and repair with margins of 0.2 ns (setup) and
-0.1 ns (hold), the flow's report gives a setup WNS of -0.22 ns (TNS -0.92 ns)
-and no hold miss. These figures are the flow's, not yet sign-off's.
+After the designed tree, routing and repair with margins of 0.5 ns (setup) and
+0.1 ns (hold), sign-off gave -0.621 ns of setup on the routed layout, since its
+slow corner takes 12% more wire capacitance than the flow's extraction. Two ECO
+rounds against sign-off's own parasitics then brought the datapath to within
+0.039 ns, but left ``scan_en``, bounded to 8 ns in ``func``, at -1.463 ns into
+the clock gates' test enables, through buffers that the rounds added and
+timed from wire load (run r08). Hold is met at both corners in both modes.
 
 Clock tree
 ~~~~~~~~~~

@@ -81,3 +81,21 @@ Overflow is from global routing, and area is the standard-cell area.
      - 0
      - 0 router violations
      - 62% of the core
+   * - r07, rebuild from the checkout, one ECO round, whole sign-off
+     - ``fe94236`` RTL, flow of ``339be6e`` (first round only)
+     - GDS, whole sign-off run
+     - -1.541 (sign-off)
+     - -35.33
+     - +0.030 (sign-off)
+     - 0
+     - DRC running at this commit
+     - 62% of the core
+   * - r08, second ECO round, whole sign-off
+     - ``fe94236`` RTL, flow of ``339be6e``
+     - GDS, whole sign-off run
+     - -1.463 (sign-off)
+     - -21.83
+     - +0.034 (sign-off)
+     - 0
+     - DRC running at this commit
+     - 62% of the core
