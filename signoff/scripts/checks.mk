@@ -18,12 +18,18 @@ SCAN_DESIGN ?= $(CHECK_RESULTS)/6_final.odb
 FINAL_GDS ?= $(CHECK_RESULTS)/6_final.gds
 XPROP_FILES ?= $(wildcard rtl/*.sv)
 
-.PHONY: checks check-gated-share check-power-ratio check-clock-tree check-tm2-spacing check-xprop-reset \
+.PHONY: checks check-floorplan check-gated-share check-power-ratio check-clock-tree check-tm2-spacing check-xprop-reset \
 	check-scan-shift check-selftest check-gated-share-bad check-power-ratio-bad check-clock-tree-bad \
 	check-tm2-spacing-bad check-xprop-reset-bad check-scan-shift-bad
 
 # PROJECT CHECKS
-checks: check-gated-share check-power-ratio check-clock-tree check-tm2-spacing check-xprop-reset check-scan-shift
+checks: check-floorplan check-gated-share check-power-ratio check-clock-tree check-tm2-spacing check-xprop-reset \
+	check-scan-shift
+
+# Outline, utilization (cells and macros over the core), bank placement, scan chains and layers, on the final
+# layout; its bad input is the turned bank of floorplan-check-bad.
+check-floorplan:
+	PLACED_ODB=$(CHECK_RESULTS)/6_final.odb $(OPENROAD_SCRIPT) flow/check_floorplan.tcl
 
 check-gated-share:
 	CHECK_WORK=$(CHECK_WORK) $(CHECK_SCRIPTS)/gated_share.sh $(GATED_DESIGN) $(CHECK_TOP)

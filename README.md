@@ -67,9 +67,11 @@ Closed:
   clocks, exceptions, sdc, macros, power, routing, IR, gatesim, mutants, RTL
   and LVS pass. DRC (the kit's deck with the extra rules) had not ended at
   this commit; it passed on r04.
-- The project's checks of gated share, power ratio, TopMetal2 spacing, the
+- The project's checks of the floorplan and core utilization (61.7% of the
+  core with macros, routed), gated share, power ratio, TopMetal2 spacing, the
   four-state reset simulation and the scan shift simulation pass on r08; each
-  is seen to fail on a bad input (`make check-selftest`).
+  is seen to fail on a bad input (`make check-selftest`, and
+  `make floorplan-check-bad` for the floorplan check).
 
 Flat timing across levels and a shared IR-drop budget do not apply, because
 the block is one level with no hardened partition.
