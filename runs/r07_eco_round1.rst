@@ -53,9 +53,13 @@ violations after two repair rounds.
 Sign-off
 --------
 
-From ``signoff run signoff/redwing_nufft.toml -j 8 --record``; DRC with the
-extra rules was still running when this record was written. Every other group
-passed except::
+From ``signoff run signoff/redwing_nufft.toml -j 8 --record``, whose last
+line was::
+
+    SIGNOFF FAIL redwing_nufft (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+DRC, the kit's deck with the extra rules, passed in 7,396 s (its note: density
+was not checked), and the outline goals passed. The two failures::
 
     FAIL  electrical   18 of 19 items passed
             fail capacitance/func/slow_1p08V_125C: 2 pins over; worst fanout24563/X 328.4 fF (at most 300), fanout24567/X 321.4 fF (at most 300)
@@ -67,7 +71,7 @@ qualified entries are now matched by name), equiv, bench, parasitics (every
 loaded net annotated, since the scan nets lost their brackets), corners,
 placement, coverage, antenna, grid, constrained, clocks (clock-pin slew at
 typical, after the round's buffer), exceptions, sdc, macros, power, routing,
-IR, gatesim, mutants, RTL and LVS. Hold is met at both corners and in both
+IR, gatesim, mutants, RTL, LVS, DRC and goals. Hold is met at both corners and in both
 modes: +0.030 ns in ``func`` and +0.043 ns in ``shift``, at the fast corner.
 
 The worst setup path after the round runs from ``scan_en`` through the
