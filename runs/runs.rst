@@ -88,7 +88,7 @@ Overflow is from global routing, and area is the standard-cell area.
      - -35.33
      - +0.030 (sign-off)
      - 0
-     - DRC running at this commit
+     - pass (sign-off, with the extra rules)
      - 62% of the core
    * - r08, second ECO round, whole sign-off
      - ``fe94236`` RTL, flow of ``339be6e``
