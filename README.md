@@ -87,7 +87,11 @@ Open:
   clock pin over the typical slew limit made that sink the latest.
 - The ECO times the nets it adds from wire load, because a placement
   estimate could not be combined with the read SPEF in one session
-  (EST-0104). That is the weakness behind all three misses above.
+  (EST-0104 on every repair command, tried on the base layout). That is the
+  weakness behind all three misses above. A global-route estimate with the
+  wire capacitance scaled by 1.12, tried as a stand-in for the SPEF on the
+  base layout, gave +0.05 ns where sign-off gives -0.621 ns, so it cannot
+  replace sign-off's extraction either.
 - Three mutants survive. Two change nothing that any input can reach (the
   clear address is already 0 when a clear begins; a pool select register is
   always loaded before it is read), and one is in the stride doubling of the
