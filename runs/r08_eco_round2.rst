@@ -33,14 +33,24 @@ Sign-off
 From ``signoff run signoff/redwing_nufft.toml -j 8 --record -D
 results=build/flow/results/ihp-sg13g2/redwing_nufft/eco2 --out build/signoff/r08``
 (the folder ``eco2`` held this round's result while r07's run still read
-``eco``). DRC with the extra rules was still running when this record was
-written. Every other group passed except::
+``eco``). Its last line::
+
+    SIGNOFF FAIL redwing_nufft (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+DRC, the kit's deck with the extra rules, passed in 6,417 s (its note: density
+was not checked), and so did the outline goals. The pending list was empty
+when the run started; its rows were written from this run. The two
+failures::
 
     FAIL  electrical   17 of 19 items passed
             fail capacitance/func/slow_1p08V_125C: 1 pins over; worst fanout24578/X 350.8 fF (at most 300)
             fail capacitance/func/typ_1p20V_25C: 1 pins over; worst fanout24578/X 317.1 fF (at most 300)
     FAIL  slack        41 of 42 items passed
             fail setup/func/slow_1p08V_125C: -1.4634 ns (at least 0), scan_en to u_processor.u_pool.g_first[0].u_gate_first.u_cell/SCE; 33 of 21277 endpoints miss, by 21.83 ns in all
+
+Figures that ``--record`` wrote to ``runs/signoff.csv``: setup slack
+-1.46336 ns, hold slack +0.034353 ns, power 51.62 mW (with the SRAMs, typical),
+cell area 1,181,940 um2, wire length 3,864,740 um.
 
 Hold: +0.034 ns in ``func`` and +0.043 ns in ``shift``, at the fast corner.
 Static IR drop, fed at the 34 TopMetal1 pin shapes of each rail: 0.611 mV

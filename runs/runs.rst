@@ -97,5 +97,5 @@ Overflow is from global routing, and area is the standard-cell area.
      - -21.83
      - +0.034 (sign-off)
      - 0
-     - DRC running at this commit
+     - pass (sign-off, with the extra rules)
      - 62% of the core

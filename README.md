@@ -15,8 +15,8 @@ The block is **not signed off**. The RTL is frozen (see below), and the whole
 flow runs from the checkout: synthesis, scan, the designed clock tree,
 routing, two ECO rounds on the routed database against sign-off's own
 parasitics, GDS and the hand-off views. The last whole `signoff` run, r08,
-passed every group but `slack` and `electrical`, with DRC still running at
-this commit; its misses stand
+passed 27 checks, DRC with the extra rules among them, and failed `slack`
+and `electrical`; its misses stand
 in `signoff/pending`, with the project's clock-skew check, which misses by
 16 ps.
 
@@ -65,8 +65,8 @@ Closed:
 - On r08: lock, design, size, structure, crossings, equivalence, bench,
   parasitics, corners, placement, coverage, antenna, grid, constrained,
   clocks, exceptions, sdc, macros, power, routing, IR, gatesim, mutants, RTL
-  and LVS pass. DRC (the kit's deck with the extra rules) had not ended at
-  this commit; it passed on r04.
+  LVS, DRC (the kit's deck with its extra rules; density was not checked)
+  and the outline goals pass. `runs/signoff.csv` holds its figures.
 - The project's checks of the floorplan and core utilization (61.7% of the
   core with macros, routed), gated share, power ratio, TopMetal2 spacing, the
   four-state reset simulation and the scan shift simulation pass on r08; each
@@ -98,6 +98,8 @@ Open:
   dispersion lanes, which `LANES` = 1 never uses.
 - `make signoff` from a clean checkout has not been run end to end in one
   command; r07 and r08 ran its steps one by one (see the records).
+- Sign-off's DRC did not check density (its note on r07 and r08), and the
+  layout has no metal fill for density.
 
 ## Tools
 
