@@ -16,9 +16,8 @@ flow runs from the checkout: synthesis, scan, the designed clock tree,
 routing, two ECO rounds on the routed database against sign-off's own
 parasitics, GDS and the hand-off views. The last whole `signoff` run, r08,
 passed 27 checks, DRC with the extra rules among them, and failed `slack`
-and `electrical`; its misses stand
-in `signoff/pending`, with the project's clock-skew check, which misses by
-16 ps.
+and `electrical`; its misses stand in `signoff/pending`, with the project's
+clock-skew check, which misses by 16 ps.
 
 ## Targets and results
 
