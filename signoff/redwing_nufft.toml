@@ -60,10 +60,7 @@ reason = "held stable while the request or acknowledge is high and taken once it
 
 # OUTLINE
 # Fixed at RTL freeze: die 2,466.00 x 1,644.00 um, 1.5:1, at 54.0% starting utilization (Specification, Outline).
-[[goal]]
-figure = "die_area_um2"
-max = 4054104.0
-
+# The limits bound the die area; the width and height bounds are the project's own.
 [[goal]]
 figure = "die_width_um"
 max = 2466.0
