@@ -10,8 +10,11 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # MODE
-# test_mode only bypasses the reset synchronizer and is tied low in operation.
+# test_mode only bypasses the reset synchronizer and is tied low in operation. scan_en is held at 0 in
+# operation, and the block has no at-speed capture: a test captures at the 40 ns test clock once scan_en has
+# fallen (Specification, Test), which the shift mode times. So neither moves in this mode.
 set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk hclk}]
@@ -43,11 +46,10 @@ set_output_delay {*}$outside -max 9.0 $ahb_outputs
 set_output_delay {*}$outside -min 0.0 $ahb_outputs
 
 # ASYNCHRONOUS AND STATIC INPUTS
-# rst_n asserts at any time and is released through the reset synchronizers. scan_en and scan_in are static in
-# operation and shift only in the shift mode. Each gets a zero input delay on clk so that its paths have a start,
-# and is bounded to one core period without a hold check, so that the capture edge after a shift sees scan_en
-# settled.
-set static_inputs [get_ports {rst_n scan_en scan_in[*]}]
+# rst_n asserts at any time and is released through the reset synchronizers. scan_in is static in operation and
+# shifts only in the shift mode. Each gets a zero input delay on clk so that its paths have a start, and is
+# bounded to one core period without a hold check.
+set static_inputs [get_ports {rst_n scan_in[*]}]
 set_input_delay 0.0 -clock clk $static_inputs
 set_max_delay -ignore_clock_latency 8.0 -from $static_inputs
 set_false_path -hold -from $static_inputs

@@ -9,8 +9,8 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # MODE
-# Shift holds scan_en high, and test_mode hands every flop's reset to rst_n.
-set_case_analysis 1 [get_ports scan_en]
+# test_mode hands every flop's reset to rst_n. scan_en is timed as an input (below), so that both the shift
+# paths and the capture that follows its fall are timed at the test clock.
 set_case_analysis 1 [get_ports test_mode]
 
 # DRIVERS AND LOADS
@@ -40,6 +40,14 @@ set bus_outputs [get_ports {scan_out[7] hrdata[*] hreadyout hresp}]
 set_output_delay {*}$outside -max 10.0 $bus_outputs
 set_output_delay {*}$outside -min 0.0 $bus_outputs
 
+# SCAN ENABLE
+# scan_en falls after the last shift edge and rises after the capture edge (Specification, Test). It has the
+# mode's 10 ns budget on both clocks, since it selects the scan input of the flops of both domains.
+set_input_delay {*}[at_mean_arrival clk] -max 10.0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival hclk] -max 10.0 -add_delay [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival hclk] -min 0.0 -add_delay [get_ports scan_en]
+
 # RESET
 # rst_n stays high through a shift and reaches every flop's reset pin through the test_mode bypass. It gets a
 # zero input delay on clk so that its paths have a start, and is bounded to one shift period without a hold check.
@@ -48,8 +56,9 @@ set_max_delay -ignore_clock_latency 40.0 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # CROSSINGS
-# scan_en selects the scan input of every flop, so no data crosses between the domains in a shift. The
-# functional crossings keep the bound of the func mode, scaled to one shift period, and have no hold check.
+# While scan_en is high, the scan input of every flop is selected, so no data crosses between the domains in a
+# shift. The functional crossings, which the capture takes, keep the bound of the func mode, scaled to one shift
+# period, and have no hold check.
 
 # Request and its bundle from hclk into clk
 set crossing_into_clk [get_pins {u_reg_file.u_request_sync.first_stage*/D u_reg_file.access_address*/D \

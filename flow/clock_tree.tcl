@@ -170,16 +170,66 @@ foreach gate $gates {
 # LEAF GATES BESIDE THEIR FLOPS
 # The placer puts a clock gate next to the logic of its enable, and spreads the flops of one gate over up to
 # 1.7 mm. A gate gets one copy for each region that its flops lie in, and each copy stands at the centroid of its
-# flops, so that no leaf tree crosses a region.
+# flops, so that no leaf tree crosses a region. The tree builder leaves a net of a few sinks unbuffered, so a
+# gate of one drive strength would drive their whole span: one such copy, whose flops lay 250 um apart, had
+# 200 ps of clock-pin slew at the typical corner once routed. A group of at most eight flops is therefore split
+# along its longer side until each part spans at most leaf_span um (half perimeter of the flops' centres), and
+# each part gets a copy of its own.
+set leaf_span 100.0
+
+proc span {iterms} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [list $width $height]
+}
+
+proc split_by_span {iterms limit} {
+  lassign [span $iterms] width height
+  if {[llength $iterms] < 2 || $width + $height <= $limit} {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed [lmap iterm $iterms {list [lindex [centroid [list $iterm]] $axis] [[$iterm getInst] getName] $iterm}]
+  set sorted [lmap item [lsort -real -index 0 [lsort -index 1 $keyed]] {lindex $item 2}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_span [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_by_span [lrange $sorted $half end] $limit]]
+}
+
+set split_groups 0
 foreach gate $leaf_gates {
   set gate_net [[$gate findITerm GCLK] getNet]
-  set groups [dict create]
+  set by_region [dict create]
   foreach iterm [load_pins $gate_net] {
-    dict lappend groups [nearest [centroid [list $iterm]] $regions] $iterm
+    dict lappend by_region [nearest [centroid [list $iterm]] $regions] $iterm
+  }
+  set groups [dict create]
+  dict for {region loads} $by_region {
+    if {[llength $loads] > 8} {
+      dict set groups $region $loads
+      continue
+    }
+    set parts [split_by_span $loads $leaf_span]
+    if {[llength $parts] > 1} {
+      incr split_groups
+    }
+    set part_index 0
+    foreach part $parts {
+      dict set groups [expr {$part_index == 0 ? $region : "${region}_$part_index"}] $part
+      incr part_index
+    }
   }
   set largest [lindex [lsort -integer -decreasing -stride 2 -index 1 [dict map {region loads} $groups {llength $loads}]] 0]
   dict for {region loads} $groups {
-    if {$region == $largest} {
+    if {$region eq $largest} {
       place_inst -name [$gate getName] -location [centroid $loads]
       continue
     }
@@ -197,6 +247,7 @@ foreach gate $leaf_gates {
     lappend gates $copy
   }
 }
+puts "leaf gates: $split_groups groups of up to eight flops split to spans of at most $leaf_span um"
 global_connect
 
 # The copies are made in the database, so the estimate is made again before the buffers go in.

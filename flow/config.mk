@@ -6,8 +6,14 @@ export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export FLOW_DIR = $(PROJECT_DIR)/flow
 
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
-export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
-export FUNC_SDC = $(SDC_FILE)
+# The flow's SDC is the func mode's with scan_en left free (flow.sdc); FLOW_SDC is read again once the tree is
+# built. Synthesis maps for the core clock's period, which flow.sdc takes from func.sdc.
+export SDC_FILE = $(FLOW_DIR)/flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 8000
+
+# Wire parasitics of the estimates, fitted to sign-off's extraction and scaled to its corners (layer_rc.tcl).
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 export NUM_CORES = 8
 
@@ -59,8 +65,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-# Sign-off's slow corner takes 12% more wire capacitance than the flow's extraction, which cost up to 0.55 ns
-# of setup on long nets, and hold came out 50 ps under the global route estimate. Both are repaired with margin.
+# Even with the estimates fitted to sign-off's extraction (layer_rc.tcl), routed nets came out longer than their
+# global route, and hold came out 50 ps under the global route estimate. Both are repaired with margin.
 export SETUP_SLACK_MARGIN = 0.5
 export HOLD_SLACK_MARGIN = 0.1
 

@@ -68,7 +68,7 @@ global_connect
 # PORT BUDGETS FROM THE BUILT TREE
 # The SDC is read again now that the tree exists, so that every port budget counts from the mean clock arrival.
 set ::clock_tree_built 1
-source $::env(FUNC_SDC)
+source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # REPAIR AT BOTH CORNERS

@@ -235,3 +235,6 @@ dict for {index chain} $chains {
 }
 close $report
 global_connect
+
+# The scan_en and test_mode trees come once every scan enable is connected.
+source $::env(FLOW_DIR)/scan_tree.tcl
