@@ -34,4 +34,5 @@ clean:
 	rm -rf build/flow build/signoff
 
 include flow/flow.mk
+include flow/views.mk
 include signoff/scripts/checks.mk

@@ -11,7 +11,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 
 ORFS_ECO = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS))
 
-.PHONY: synth floorplan place cts route final gds eco views floorplan-check flow-home
+.PHONY: synth floorplan place cts route final gds eco floorplan-check flow-home
 
 synth floorplan place cts route gds: flow-home
 	$(ORFS) $@
@@ -76,19 +76,6 @@ eco-round:
 		ECO_REPORTS=$(ECO_THIS)/reports_shift \
 		openroad -exit -no_splash -no_init $(FLOW_PROJECT)/flow/eco.tcl > $(ECO_THIS)/eco_shift.log 2>&1
 	ln -s $(FLOW_RESULTS)/1_2_yosys.v $(ECO_THIS)/
-
-# HAND-OFF VIEWS
-# One openroad session for each corner and mode: Liberty and SPEF at slow and fast in func, the SDC of both modes,
-# the abstract and the netlist once.
-VIEWS = $(FLOW_PROJECT)/build/views
-
-views: eco
-	mkdir -p $(VIEWS)
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/redwing_nufft.gds
-	for view in slow/func fast/func slow/shift; do \
-	  VIEWS_CORNER=$${view%/*} VIEWS_MODE=$${view#*/} VIEWS_DIR=$(VIEWS) FINAL_ODB=$(ECO_RESULTS)/6_final.odb \
-	    openroad -exit -no_splash -no_init $(FLOW_PROJECT)/flow/views.tcl || exit 1; \
-	done
 
 floorplan-check: place
 	PLACED_ODB=$(PLACED_ODB) openroad -exit -no_splash -no_init $(FLOW_PROJECT)/flow/check_floorplan.tcl
