@@ -24,10 +24,11 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 # SIGN-OFF
-# Rebuilds the layout from the checkout through the ECO stage, then runs the sign-off command and the project's
-# own checks. Every step runs even when an earlier one misses, so that one pass lists all the misses.
+# Rebuilds the layout from the checkout through the ECO stage, then runs the sign-off command, which records its
+# figures in runs/signoff.csv, and the project's own checks. Every step runs even when an earlier one misses, so
+# that one pass lists all the misses.
 signoff: eco
-	-signoff run $(CONFIG) -j $(CORES)
+	-signoff run $(CONFIG) -j $(CORES) --record
 	$(MAKE) -k checks
 
 clean:

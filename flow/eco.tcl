@@ -3,7 +3,8 @@
 # sign-off extracts (slow corner: max RC, fast corner: min RC), then routes only the nets that the repair touched.
 # Inputs come from the environment: ECO_INPUT (routed database), ECO_MODE (func or shift), ECO_SDC (that mode's
 # SDC), ECO_SPEF_DIR (sign-off's parasitics folder), ECO_OUTPUT (database to write) and ECO_REPORTS (folder for
-# reports).
+# reports). The number of nets that the session changed goes to ECO_TOUCHED, so that the stage can stop once a
+# round finds nothing to repair in the extracted layout.
 set project [file dirname [file dirname [file normalize [info script]]]]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -28,12 +29,13 @@ read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source $project/flow/layer_rc.tcl
 # The platform's own exclusions: clock gates and the latch stay as instantiated.
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # Nets that the repair adds or changes have no extracted parasitics until sign-off extracts again, and are
 # timed from wire load (EST-0027): a placement estimate on top of the SPEF leaves the buffer insertion below in
-# an inconsistent state (EST-0104).
+# an inconsistent state (EST-0104). They get a wire load from their spread below, and the next round times them
+# from the extraction.
 read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
 read_spef -corner typ $::env(ECO_SPEF_DIR)/typ_1p20V_25C.spef
@@ -47,7 +49,7 @@ proc eco_report {stage} {
   set out [open $file w]
   puts $out "setup WNS (slow) [ns [sta::worst_slack_cmd max]] ns, TNS [ns [sta::total_negative_slack_cmd max]] ns"
   puts $out "hold WNS (fast) [ns [sta::worst_slack_cmd min]] ns, TNS [ns [sta::total_negative_slack_cmd min]] ns"
-  puts $out "slew misses [sta::max_slew_violation_count], capacitance misses [sta::max_capacitance_violation_count]"
+  puts $out "slew misses [sta::max_slew_violation_count], capacitance misses [sta::max_capacitance_violation_count], fanout misses [sta::max_fanout_violation_count]"
   close $out
   report_check_types -max_slew -max_capacitance -violators > $::reports/${stage}_electrical.rpt
   set in [open $file]
@@ -55,6 +57,52 @@ proc eco_report {stage} {
   close $in
 }
 eco_report before
+
+# NOTHING TO REPAIR
+# A round whose extracted layout has no miss in this mode writes its input unchanged, and the stage then stops.
+proc write_touched {count} {
+  set out [open $::env(ECO_TOUCHED) w]
+  puts $out $count
+  close $out
+}
+proc clock_slew_misses {} {
+  if {$::env(ECO_MODE) ne "func"} {
+    return 0
+  }
+  set clock_pins [sta::all_registers -clock_pins]
+  foreach macro [get_cells -hierarchical *u_macro] {
+    foreach name {A_CLK B_CLK} {
+      lappend clock_pins [get_pins [get_full_name $macro]/$name]
+    }
+  }
+  set count 0
+  foreach pin $clock_pins {
+    if {[typical_slew $pin] > 0.130} {
+      incr count
+    }
+  }
+  return $count
+}
+proc typical_slew {pin} {
+  array set keys {-scenes typ}
+  set scenes [sta::parse_scenes_or_all keys]
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scenes max 0 6])}]
+    }
+  }
+  return $worst
+}
+set setup_miss [expr {$::env(ECO_MODE) eq "func" && [sta::worst_slack_cmd max] < 0.0}]
+if {!$setup_miss && [sta::worst_slack_cmd min] >= 0.0 && [sta::max_slew_violation_count] == 0
+    && [sta::max_capacitance_violation_count] == 0 && [sta::max_fanout_violation_count] == 0
+    && [clock_slew_misses] == 0} {
+  puts "eco: no miss in the $::env(ECO_MODE) mode, layout written unchanged"
+  write_touched 0
+  write_db $::env(ECO_OUTPUT)
+  exit
+}
 
 # SNAPSHOT
 # Each net's pins with their cell, cell type and place, so that every net the repair touches is found afterwards.
@@ -75,12 +123,53 @@ set ::placed [dict create]
 foreach inst [$block getInsts] {
   dict set ::placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
 set before [dict create]
+set before_pins [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   dict set before [$net getName] [net_signature $net]
+  dict set before_pins [$net getName] [net_pins $net]
+}
+
+# WIRE LOAD OF CHANGED NETS
+# A net that the repair made or whose pins it changed gets, for setup only, the wire capacitance of its pins'
+# bounding box at sign-off's slow-corner Metal3 value with a quarter more for detours and branches. Hold keeps no
+# wire load, which errs on its safe side.
+proc load_changed_nets {} {
+  set micron [expr {double([$::block getDbUnitsPerMicron])}]
+  set loaded 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set name [$net getName]
+    if {[dict exists $::before_pins $name] && [dict get $::before_pins $name] eq [net_pins $net]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set_load -max [expr {$length * 0.160e-3 * 1.12 * 1.25}] [sta::find_net [string map {\\ {}} $name]]
+    incr loaded
+  }
+  puts "eco: wire load set on $loaded changed nets"
 }
 
 # ROOM FOR THE REPAIR
@@ -95,19 +184,8 @@ global_route -start_incremental
 if {$::env(ECO_MODE) eq "func"} {
   # CLOCK-PIN SLEW
   # Sign-off holds each register and macro clock pin to 150 ps of slew at the typical corner, and the repair below
-  # leaves clock nets alone. Pins over 130 ps at typical, which the tree's routed leaves leave on a few long
-  # branches, get a buffer of their own at their centre.
-  proc typical_slew {pin} {
-    array set keys {-scenes typ}
-    set scenes [sta::parse_scenes_or_all keys]
-    set worst 0.0
-    foreach vertex [$pin vertices] {
-      foreach edge {rise fall} {
-        set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scenes max 0 6])}]
-      }
-    }
-    return $worst
-  }
+  # leaves clock nets alone. Pins over 130 ps at typical, which a long routed leaf can leave, get a buffer of their
+  # own at their centre.
   set clock_pins [sta::all_registers -clock_pins]
   foreach macro [get_cells -hierarchical *u_macro] {
     foreach name {A_CLK B_CLK} {
@@ -172,6 +250,29 @@ if {$::env(ECO_MODE) eq "func"} {
     }
     return [lindex $best 1]
   }
+  proc pins_centre {iterms} {
+    set micron [expr {double([$::block getDbUnitsPerMicron])}]
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $micron / [llength $iterms]}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $micron / [llength $iterms]}]
+    }
+    return [list $x $y]
+  }
+  proc load_groups {iterms} {
+    if {[llength $iterms] <= 8} {
+      return [list $iterms]
+    }
+    set keyed [lmap iterm $iterms {list {*}[pins_centre [list $iterm]] $iterm}]
+    set xs [lmap item $keyed {lindex $item 0}]
+    set ys [lmap item $keyed {lindex $item 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lmap item [lsort -real -index $axis $keyed] {lindex $item 2}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]]] [load_groups [lrange $sorted $half end]]]
+  }
   for {set round 1} {$round <= 3} {incr round} {
     set drivers {}
     foreach name [electrical_violators] {
@@ -192,13 +293,16 @@ if {$::env(ECO_MODE) eq "func"} {
         replace_cell $cell $larger
         incr sized
       } elseif {![string match RM_* [get_name [get_lib_cells -of_objects $cell]]]} {
-        # A cell without a larger size gets a buffer beside it that takes over its whole load.
-        set location [[[sta::sta_to_db_pin $driver] getInst] getLocation]
-        set micron [expr {double([$::block getDbUnitsPerMicron])}]
-        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $driver] \
-          -location [list [expr {[lindex $location 0] / $micron}] [expr {[lindex $location 1] / $micron}]] \
-          -buffer_name eco_drive -net_name eco_drive_net
-        incr buffered
+        # A cell without a larger size gets buffers that take over its load, at most eight pins each (the kit's
+        # fanout limit), each at the centre of its pins.
+        set net [get_nets -of_objects $driver]
+        set loads [get_pins -of_objects $net -filter "direction==input"]
+        foreach group [load_groups [lmap pin $loads {sta::sta_to_db_pin $pin}]] {
+          set pins [lmap iterm $group {sta::find_pin [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]}]
+          insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [pins_centre $group] \
+            -buffer_name eco_drive -net_name eco_drive_net
+          incr buffered
+        }
       }
     }
     puts "eco: round $round sized up $sized drivers and buffered $buffered"
@@ -209,6 +313,14 @@ if {$::env(ECO_MODE) eq "func"} {
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
   repair_timing -hold -hold_margin 0.03 -verbose
   eco_report repaired
+
+  # The changed nets are timed again with their wire load, and repaired once more.
+  load_changed_nets
+  eco_report loaded
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin 0.03 -verbose
+  eco_report reloaded
 } else {
   repair_timing -hold -hold_margin 0.03 -verbose
   eco_report repaired
@@ -250,16 +362,19 @@ foreach net [$block getNets] {
   incr touched
 }
 puts "eco: $touched nets to route again"
+write_touched $touched
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
-set route_args [list -output_drc $reports/route_drc.rpt -output_maze $reports/maze.log -verbose 1]
-detailed_route {*}$route_args
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas
+if {$touched > 0} {
+  set route_args [list -output_drc $reports/route_drc.rpt -output_maze $reports/maze.log -verbose 1]
   detailed_route {*}$route_args
-  incr rounds
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+  }
+  check_antennas -report_file $reports/antennas.log
 }
-check_antennas -report_file $reports/antennas.log
 
 # FILL AND SUPPLIES
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}

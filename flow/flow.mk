@@ -22,17 +22,17 @@ final: flow-home
 # ECO
 # The last repair runs on the routed database of the base flow, against the parasitics that sign-off extracts
 # from it, and routes only the nets that it touched (flow/eco.tcl): a round in the func mode, then a hold round
-# in the shift mode. Nets that a round adds are timed from wire load until they are extracted, so a second
-# round repairs them against sign-off's extraction of the first round's result. Each sign-off parasitics run
-# reports the misses of the layout before it and so may fail; a round goes on only if all three corners' SPEF
-# files were written. The last round's result is the eco variant's 6_1_fill.odb, which the flow's own final
-# report and GDS steps then take up.
-ECO_ROUNDS = 2
+# in the shift mode. Each round starts from sign-off's extraction of the round before, so the nets that a round
+# adds are timed from their extracted wires in the next. The stage stops at the first round that finds no miss in
+# either mode, or after ECO_ROUNDS rounds. A sign-off parasitics run reports the misses of the layout before it
+# and so may fail; a round goes on only if all three corners' SPEF files were written. The last round's result
+# is the eco variant's 6_1_fill.odb, which the flow's own final report and GDS steps then take up.
+ECO_ROUNDS = 4
 
 # The stage runs again only when the content of its inputs changes: the routed database, the SDC files and
-# eco.tcl.
-ECO_INPUTS = $(FLOW_PROJECT)/flow/eco.tcl $(FLOW_PROJECT)/constraints/func.sdc $(FLOW_PROJECT)/constraints/shift.sdc \
-	$(FLOW_RESULTS)/6_final.odb
+# the scripts.
+ECO_INPUTS = $(FLOW_PROJECT)/flow/eco.tcl $(FLOW_PROJECT)/flow/layer_rc.tcl $(FLOW_PROJECT)/constraints/func.sdc \
+	$(FLOW_PROJECT)/constraints/shift.sdc $(FLOW_RESULTS)/6_final.odb
 
 eco: gds
 	@key=$$(echo $(ECO_ROUNDS) | cat - $(ECO_INPUTS) | sha256sum | cut -d' ' -f1); \
@@ -47,10 +47,17 @@ eco-run:
 	rm -rf $(ECO_RESULTS) $(ECO_WORK)
 	mkdir -p $(ECO_RESULTS) $(ECO_WORK)/round0
 	ln -s $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/1_2_yosys.v $(ECO_WORK)/round0/
+	last=0; \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  $(MAKE) --no-print-directory -f $(FLOW_PROJECT)/Makefile eco-round ECO_ROUND=$$round || exit 1; \
-	done
-	cp $(ECO_WORK)/round$(ECO_ROUNDS)/6_final.odb $(ECO_RESULTS)/6_1_fill.odb
+	  last=$$round; \
+	  touched=$$(( $$(cat $(ECO_WORK)/round$$round/touched_func) + $$(cat $(ECO_WORK)/round$$round/touched_shift) )); \
+	  echo "eco: round $$round touched $$touched nets"; \
+	  if [ $$touched -eq 0 ]; then break; fi; \
+	  if [ $$round -eq $(ECO_ROUNDS) ]; then echo "eco: misses remain after $(ECO_ROUNDS) rounds; sign-off will list them"; fi; \
+	done; \
+	echo $$last > $(ECO_WORK)/last_round; \
+	cp $(ECO_WORK)/round$$last/6_final.odb $(ECO_RESULTS)/6_1_fill.odb
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
 	$(ORFS_ECO) do-6_report do-gds
@@ -69,12 +76,14 @@ eco-round:
 	done
 	ECO_MODE=func ECO_INPUT=$(ECO_LAST)/6_final.odb ECO_SDC=$(FLOW_PROJECT)/constraints/func.sdc \
 		ECO_SPEF_DIR=$(ECO_THIS)/parasitics/parasitics ECO_OUTPUT=$(ECO_THIS)/func.odb \
-		ECO_REPORTS=$(ECO_THIS)/reports_func \
+		ECO_REPORTS=$(ECO_THIS)/reports_func ECO_TOUCHED=$(ECO_THIS)/touched_func \
 		openroad -exit -no_splash -no_init $(FLOW_PROJECT)/flow/eco.tcl > $(ECO_THIS)/eco_func.log 2>&1
+	test -s $(ECO_THIS)/touched_func -a -s $(ECO_THIS)/func.odb
 	ECO_MODE=shift ECO_INPUT=$(ECO_THIS)/func.odb ECO_SDC=$(FLOW_PROJECT)/constraints/shift.sdc \
 		ECO_SPEF_DIR=$(ECO_THIS)/parasitics/parasitics ECO_OUTPUT=$(ECO_THIS)/6_final.odb \
-		ECO_REPORTS=$(ECO_THIS)/reports_shift \
+		ECO_REPORTS=$(ECO_THIS)/reports_shift ECO_TOUCHED=$(ECO_THIS)/touched_shift \
 		openroad -exit -no_splash -no_init $(FLOW_PROJECT)/flow/eco.tcl > $(ECO_THIS)/eco_shift.log 2>&1
+	test -s $(ECO_THIS)/touched_shift -a -s $(ECO_THIS)/6_final.odb
 	ln -s $(FLOW_RESULTS)/1_2_yosys.v $(ECO_THIS)/
 
 floorplan-check: place
