@@ -44,14 +44,15 @@ read_spef -corner typ $::env(ECO_SPEF_DIR)/typ_1p20V_25C.spef
 proc ns {seconds} {
   return [format %.3f [expr {$seconds * 1e9}]]
 }
+# The fanout count crashes unless a fanout report has run first in the session.
 proc eco_report {stage} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/${stage}_electrical.rpt
   set file $::reports/$stage.rpt
   set out [open $file w]
   puts $out "setup WNS (slow) [ns [sta::worst_slack_cmd max]] ns, TNS [ns [sta::total_negative_slack_cmd max]] ns"
   puts $out "hold WNS (fast) [ns [sta::worst_slack_cmd min]] ns, TNS [ns [sta::total_negative_slack_cmd min]] ns"
   puts $out "slew misses [sta::max_slew_violation_count], capacitance misses [sta::max_capacitance_violation_count], fanout misses [sta::max_fanout_violation_count]"
   close $out
-  report_check_types -max_slew -max_capacitance -violators > $::reports/${stage}_electrical.rpt
   set in [open $file]
   puts "eco $stage: [string map {\n { / }} [string trim [read $in]]]"
   close $in
