@@ -142,9 +142,9 @@ foreach net [$block getNets] {
 }
 
 # WIRE LOAD OF CHANGED NETS
-# A net that the repair made or whose pins it changed gets, for setup only, the wire capacitance of its pins'
-# bounding box at sign-off's slow-corner Metal3 value with a quarter more for detours and branches. Hold keeps no
-# wire load, which errs on its safe side.
+# A signal net that the repair made or whose pins it changed gets, for setup only, the wire capacitance of its
+# pins' bounding box at sign-off's slow-corner Metal3 value with a quarter more for detours and branches. Hold
+# keeps no wire load, which errs on its safe side.
 proc load_changed_nets {} {
   set micron [expr {double([$::block getDbUnitsPerMicron])}]
   set loaded 0
@@ -154,6 +154,18 @@ proc load_changed_nets {} {
     }
     set name [$net getName]
     if {[dict exists $::before_pins $name] && [dict get $::before_pins $name] eq [net_pins $net]} {
+      continue
+    }
+    # A clock net's load would also delay the capture clock of hold checks, which take late clock arrivals.
+    set clock 0
+    foreach iterm [$net getITerms] {
+      set pin [sta::find_pin [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+      if {$pin ne "" && $pin ne "NULL" && [sta::is_clock $pin]} {
+        set clock 1
+        break
+      }
+    }
+    if {$clock} {
       continue
     }
     set xs {}
@@ -274,6 +286,7 @@ if {$::env(ECO_MODE) eq "func"} {
     set half [expr {[llength $sorted] / 2}]
     return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]]] [load_groups [lrange $sorted $half end]]]
   }
+  set ::buffered_drivers {}
   for {set round 1} {$round <= 3} {incr round} {
     set drivers {}
     foreach name [electrical_violators] {
@@ -293,9 +306,12 @@ if {$::env(ECO_MODE) eq "func"} {
       if {$larger ne ""} {
         replace_cell $cell $larger
         incr sized
-      } elseif {![string match RM_* [get_name [get_lib_cells -of_objects $cell]]]} {
+      } elseif {![string match RM_* [get_name [get_lib_cells -of_objects $cell]]]
+                && [get_full_name $driver] ni $::buffered_drivers} {
         # A cell without a larger size gets buffers that take over its load, at most eight pins each (the kit's
-        # fanout limit), each at the centre of its pins.
+        # fanout limit), each at the centre of its pins. The driver's net keeps its extracted wire until the next
+        # round, so it still reads as overloaded here and is buffered only once.
+        lappend ::buffered_drivers [get_full_name $driver]
         set net [get_nets -of_objects $driver]
         set loads [get_pins -of_objects $net -filter "direction==input"]
         foreach group [load_groups [lmap pin $loads {sta::sta_to_db_pin $pin}]] {
