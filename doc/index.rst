@@ -9,3 +9,4 @@ Redwing-NUFFT
    arithmetic
    design_review
    integration
+   release

@@ -56,8 +56,9 @@ Clocks, resets and modes
      - North edge
 
 The two clocks are asynchronous. In ``func`` mode ``scan_en`` and
-``test_mode`` are 0. In ``shift`` mode both are 1, both clocks run at 40 ns
-(25 MHz), and each scan chain shifts on the clock of its domain.
+``test_mode`` are 0. In ``shift`` mode ``test_mode`` is 1, ``scan_en`` moves
+as the test protocol sets out (Test), both clocks run at 40 ns (25 MHz), and
+each scan chain shifts on the clock of its domain.
 
 ``rst_n`` resets the core domain. It asserts asynchronously and is released
 through a two-flop reset synchronizer, and the core leaves reset on the second
@@ -636,6 +637,40 @@ low while ``scan_en`` is 1.
 The SRAMs are not covered by scan or BIST. Their BIST ports are tied off, and
 their outputs are unknown to pattern generation, so the paths from the macro
 outputs to the capture registers are not tested either.
+
+Test protocol
+~~~~~~~~~~~~~
+
+The block has no at-speed capture. A test shifts and captures on the 40 ns
+test clock at both clock pins, and ``test_mode`` stays at 1 from its start to
+its end. ``test_mode`` bypasses the reset synchronizers, which hands every core
+flop's reset to ``rst_n`` directly. ``rst_n`` and ``hresetn`` are held high
+while the chains shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``scan_en``
+     - Clock edges
+   * - Load
+     - 1
+     - One edge every 40 ns until every chain is loaded
+   * - Capture
+     - Falls after the last shift edge
+     - One edge, 40 ns after the last shift edge
+   * - Unload, with the next load
+     - Rises after the capture edge
+     - As in the load
+
+``scan_en`` changes between 0 and 10 ns after the edge that it follows. This
+is the input budget of the ``shift`` mode, counted from the mean clock arrival
+at the port registers. In operation ``scan_en`` and ``test_mode`` are held
+at 0.
+
+The ``func`` mode holds ``scan_en`` at 0 by case analysis. The ``shift`` mode
+times ``scan_en`` as an input with its 10 ns budget on both clocks, so the
+shift paths and the capture after ``scan_en`` falls are both timed at 40 ns.
 
 Reference model
 ---------------

@@ -1,0 +1,107 @@
+Release 1.0
+===========
+
+Release 1.0 is the ``redwing_nufft`` hard macro for IHP SG13G2 with one
+dispersion lane (``LANES`` = 1), as the chip team receives it. Its RTL is the
+one that the specification declares frozen, and everything after the RTL is
+rebuilt by ``make`` from the checkout and the installed tools.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Contents
+   * - RTL
+     - The block in SystemVerilog, one module per file, with the SRAMs, clock
+       gates and synchronizers behind their wrappers, and the generated table
+       modules with their generator
+   * - Model and bench
+     - The bit-exact reference model, its vectors and tests, and the
+       self-checking testbench with its ten runs
+   * - Constraints
+     - One SDC for each mode, ``func`` and ``shift``
+   * - Flow
+     - Synthesis, scan insertion and stitching, floorplan, power grid,
+       placement, the designed clock tree and routing, as hooks of
+       OpenROAD-flow-scripts (``make synth`` to ``make gds``)
+   * - ECO
+     - Repair rounds on the routed database against sign-off's own
+       parasitics, routing only the nets that they touch (``make eco``)
+   * - Sign-off
+     - The configuration of the ``signoff`` command with the locked limits,
+       the list of open misses and the project's own checks
+       (``make signoff``, ``make checks``)
+   * - Views
+     - GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF
+       and the SDC of both modes, built by ``make views`` from the layout after
+       the ECO
+   * - Documents
+     - The specification, the Interface note, the Arithmetic note, the design
+       review, the integration notes, this note, and the record of every run
+       that decided something
+
+Sign-off verdict
+----------------
+
+The verdict of release 1.0, and the run that gave it, are the ones stated in
+the README's status paragraph and its table of targets against results. This
+note does not repeat them, and release 1.0 counts as signed off only when that
+status reports SIGNOFF PASS with the project's own checks passing.
+
+Known limitations
+-----------------
+
+* The eight SRAM macros are covered by neither scan nor BIST. Their BIST ports
+  are tied off, and the paths from the macro outputs to their capture
+  registers are not tested.
+* The block has no at-speed capture. Every test captures at the 40 ns test
+  clock, so the test does not screen for delay faults at 125 MHz.
+* SRAM power is an estimate. It rests on the macro's typical Liberty model
+  only, which has no leakage figure, and it is part of the block's sign-off
+  power (51.6 mW at typical in r08).
+* Fast-corner timing of the SRAM paths rests on the macro's fast model at
+  -55 C, since IHP gives none at -40 C.
+* Three mutants survive the bench. None of them changes anything that an input
+  can reach with ``LANES`` = 1. The table lists them as r08 reported them.
+* The misses listed in ``signoff/pending`` stand until a whole sign-off run
+  clears them. After r08 they are the setup of the ``func`` mode at the slow
+  corner (from ``scan_en`` into the clock gates' test enables, which the
+  present constraints no longer time in ``func``), one buffer over its
+  capacitance limit on that fanout, and the ``clk`` skew over 0.6 ns. The
+  README gives their figures.
+
+.. list-table:: Surviving mutants, r08
+   :header-rows: 1
+
+   * - Mutant
+     - Why no test can kill it
+   * - The sequencer's clear address of set 1 is not reset when a clear begins
+       (``clear_begin[1]`` stuck at 0)
+     - The address has already wrapped to 0 when every clear begins, so the
+       reset changes nothing.
+   * - A select register of the multiplier pool (``output_selected`` of
+       operand 7) has no reset
+     - The register is always loaded before it is read.
+   * - The stride doubling of a dispersion lane (``OPERATION_DOUBLE``) is never
+       selected
+     - ``LANES`` = 1 never selects the doubling.
+
+What was not run
+----------------
+
+* Density DRC of the block in a chip. Sign-off's DRC ran the kit's deck with
+  its extra rules, but did not check density. The kit's density deck was run
+  on the bare block of r08 only, for the integration notes, and without fill
+  the block is under the minimum density on most layers.
+* Metal fill. The block ships without it, and the integration notes say how
+  the chip fills over it.
+* Timing with fill. The extracted parasitics have no fill in them.
+* A whole sign-off run on the present constraints, which hold ``scan_en`` at 0
+  in ``func`` and time it as an input in ``shift``. r08 ran with the
+  constraints from before that change.
+* Silicon. No part of the block has been made or measured.
+* ``make signoff`` from a clean checkout as one command. r07 and r08 ran its
+  steps one by one, as their records say.
