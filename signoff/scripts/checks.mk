@@ -50,6 +50,18 @@ check-xprop-reset:
 check-scan-shift:
 	CHECK_WORK=$(CHECK_WORK) $(CHECK_SCRIPTS)/scan_shift.sh $(SCAN_DESIGN) $(CHECK_TOP)
 
+# POWER BY PART
+# Reads the power_ratio results already in CHECK_WORK and the sign-off run that SIGNOFF_SPEF belongs to.
+SIGNOFF_REPORT ?= $(dir $(patsubst %/,%,$(SIGNOFF_SPEF)))report.json
+SIGNOFF_RECORD ?= runs/signoff.csv
+POWER_WORK ?= $(CHECK_WORK)/power_ratio
+POWER_BREAKDOWN ?= $(CHECK_WORK)/power_breakdown.txt
+
+.PHONY: power-breakdown
+power-breakdown:
+	CHECK_TOP=$(CHECK_TOP) POWER_BREAKDOWN=$(POWER_BREAKDOWN) $(CHECK_SCRIPTS)/power_breakdown.sh $(POWER_WORK) \
+		$(SIGNOFF_REPORT) $(SIGNOFF_RECORD)
+
 # BAD INPUTS
 # Each target plants one fault in a copy of the check's input and passes only when the check fails on it
 # for that fault.

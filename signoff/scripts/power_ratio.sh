@@ -124,6 +124,9 @@ for run in "${runs[@]}"; do
   macros_mw[$run]=$(jq '1000 * .Macro.total' "$work/power_$run.json")
 done
 
+# PARTS
+"$here/power_breakdown.sh" "$work" || fail "no breakdown of the runs by part"
+
 # REPORT
 printf "%-10s %12s %12s\n" run cells_mw sram_mw
 for run in "${runs[@]}"; do
