@@ -44,14 +44,42 @@ read_spef -corner typ $::env(ECO_SPEF_DIR)/typ_1p20V_25C.spef
 proc ns {seconds} {
   return [format %.3f [expr {$seconds * 1e9}]]
 }
-# The fanout count crashes unless a fanout report has run first in the session.
+# OpenSTA counts antenna diodes into a pin's fanout, and sign-off doesn't, so a pin in the fanout report is a
+# miss only when it drives more than eight pins other than diodes. (OpenSTA's own fanout count also crashes
+# unless a fanout report has run first in the session.)
+proc fanout_misses {report} {
+  set in [open $report]
+  set count 0
+  foreach line [split [read $in] "\n"] {
+    if {![regexp {^(\S+)\s+(\d+)\s+(\d+)\s+.*\(VIOLATED\)} $line -> name limit fanout]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || $pin eq "NULL"} {
+      incr count
+      continue
+    }
+    set loads 0
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        incr loads
+      }
+    }
+    if {$loads > $limit} {
+      incr count
+    }
+  }
+  close $in
+  return $count
+}
+
 proc eco_report {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/${stage}_electrical.rpt
   set file $::reports/$stage.rpt
   set out [open $file w]
   puts $out "setup WNS (slow) [ns [sta::worst_slack_cmd max]] ns, TNS [ns [sta::total_negative_slack_cmd max]] ns"
   puts $out "hold WNS (fast) [ns [sta::worst_slack_cmd min]] ns, TNS [ns [sta::total_negative_slack_cmd min]] ns"
-  puts $out "slew misses [sta::max_slew_violation_count], capacitance misses [sta::max_capacitance_violation_count], fanout misses [sta::max_fanout_violation_count]"
+  puts $out "slew misses [sta::max_slew_violation_count], capacitance misses [sta::max_capacitance_violation_count], fanout misses [fanout_misses $::reports/${stage}_electrical.rpt]"
   close $out
   set in [open $file]
   puts "eco $stage: [string map {\n { / }} [string trim [read $in]]]"
@@ -97,7 +125,7 @@ proc typical_slew {pin} {
 }
 set setup_miss [expr {$::env(ECO_MODE) eq "func" && [sta::worst_slack_cmd max] < 0.0}]
 if {!$setup_miss && [sta::worst_slack_cmd min] >= 0.0 && [sta::max_slew_violation_count] == 0
-    && [sta::max_capacitance_violation_count] == 0 && [sta::max_fanout_violation_count] == 0
+    && [sta::max_capacitance_violation_count] == 0 && [fanout_misses $reports/before_electrical.rpt] == 0
     && [clock_slew_misses] == 0} {
   puts "eco: no miss in the $::env(ECO_MODE) mode, layout written unchanged"
   write_touched 0
@@ -191,9 +219,9 @@ remove_fillers
 global_route -start_incremental
 
 # MODE
-# The func mode gets every repair. The shift mode runs as a second round on the func round's result and repairs
-# hold only, mainly from the scan inputs into the first flop of each chain, which the func mode bounds without a
-# hold check. The two modes can't share a session: the port delays of one can't be unset for the other.
+# The func mode gets every repair. The shift mode runs as a second session on the func session's result and
+# repairs the scan_en tree's slew and capacitance and the hold of the shift paths and of scan_en, which the func
+# mode doesn't time. The two modes can't share a session: the port delays of one can't be unset for the other.
 if {$::env(ECO_MODE) eq "func"} {
   # CLOCK-PIN SLEW
   # Sign-off holds each register and macro clock pin to 150 ps of slew at the typical corner, and the repair below
@@ -339,6 +367,8 @@ if {$::env(ECO_MODE) eq "func"} {
   repair_timing -hold -hold_margin 0.03 -verbose
   eco_report reloaded
 } else {
+  # The scan_en tree is constant in the func mode, so its slew and capacitance are judged only here.
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -hold -hold_margin 0.03 -verbose
   eco_report repaired
 }
