@@ -47,9 +47,9 @@ namespace eval scan_tree {
       set next {}
       set index 0
       foreach group [groups $sinks] {
-        set name ${port}_tree_${level}_$index
-        set buffer [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block $name]
+        # A net and a cell of one name would clash in the Verilog netlist.
+        set buffer [odb::dbInst_create $block $master ${port}_tree_${level}_$index]
+        set net [odb::dbNet_create $block ${port}_tree_net_${level}_$index]
         set x 0
         set y 0
         foreach iterm $group {

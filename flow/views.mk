@@ -1,4 +1,4 @@
-.PHONY: views views-write views-readback
+.PHONY: views views-write views-readback views-readback-bad
 
 # HAND-OFF VIEWS
 # The views are written from the final database and sign-off's extraction of it, so the database and the SDC
@@ -78,3 +78,17 @@ views-readback:
 	done > $(VIEWS_READBACK)/report.txt
 	cat $(VIEWS_READBACK)/report.txt
 	! grep -q '^READBACK FAIL' $(VIEWS_READBACK)/report.txt
+
+# BAD INPUT
+# The read-back must fail on a view that differs from what sign-off read: a copy of the views whose slow SPEF
+# has one resistor value changed.
+VIEWS_BAD = $(FLOW_PROJECT)/build/views_bad
+
+views-readback-bad:
+	rm -rf $(VIEWS_BAD)
+	cp -r $(VIEWS) $(VIEWS_BAD)
+	rm -rf $(VIEWS_BAD)/readback
+	awk '!done && /^\*RES/ {print; getline; $$4 = $$4 * 2; done = 1} {print}' $(VIEWS)/redwing_nufft_slow.spef \
+		> $(VIEWS_BAD)/redwing_nufft_slow.spef
+	! $(MAKE) --no-print-directory -f $(FLOW_PROJECT)/Makefile views-readback VIEWS=$(VIEWS_BAD) > $(VIEWS_BAD)/readback.log 2>&1
+	grep "^READBACK FAIL spef slow_1p08V_125C" $(VIEWS_BAD)/readback/report.txt
