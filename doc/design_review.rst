@@ -5,8 +5,9 @@ The specification was reviewed against the requirements alone before design
 work began. The review worked concrete cases through it, recomputed its
 budgets and kept only faults that it could show with a failing case (R1 to
 R11). A second reading of the
-specification against the requirements gave four more cases (S1 to S4). All
-fixes below are in the specification.
+specification against the requirements gave four more cases (S1 to S4), and
+the sign-off run r08 one more that changed the test plan (T1). All fixes below
+are in the specification.
 
 The review found these parts sound: the gridding bank map, forwarding depth
 in both sweep directions, the in-place dispersion remap, four banks for each
@@ -139,3 +140,14 @@ band-to-column transport in one registered cycle.
      - Low
      - A bin with \|X\|\ :sup:`2` = 0 gives 0 whatever the deapodization value.
      - Bench run ``zero_random``, model check
+   * - T1
+     - The specification left the capture clock open, so the ``func`` mode
+       bounded ``scan_en`` to one core period for an at-speed capture. Its
+       fanout of 6,800 flops and clock gates then missed setup by 1.46 ns on
+       31 of r08's 33 failing endpoints, though ``scan_en`` never moves in
+       operation.
+     - Medium
+     - No at-speed capture. A test captures at the 40 ns test clock after
+       ``scan_en`` falls. ``func`` holds ``scan_en`` at 0, and ``shift``
+       times it with its 10 ns input budget, which covers the capture.
+     - ``shift`` mode at sign-off
