@@ -218,6 +218,104 @@ proc load_changed_nets {} {
 remove_fillers
 global_route -start_incremental
 
+# ELECTRICAL MISSES LEFT BY REPAIR_DESIGN
+# Where routed wires run longer than repair_design's Steiner estimate, it sees no need to buffer, and the miss
+# stays. The driver of each pin still over its slew or capacitance limit is then sized up a step of the same
+# footprint, or buffered where it has no larger size, for up to three rounds.
+proc electrical_violators {} {
+  report_check_types -max_slew -max_capacitance -violators > $::reports/violators.rpt
+  set in [open $::reports/violators.rpt]
+  set pins {}
+  foreach line [split [read $in] "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  close $in
+  return [lsort -unique $pins]
+}
+proc next_size {master} {
+  if {![regexp {^(.*)_(\d+)$} $master -> stem drive]} {
+    return ""
+  }
+  set best ""
+  foreach cell [get_lib_cells -quiet ${stem}_*] {
+    set name [get_name $cell]
+    if {[regexp "^${stem}_(\\d+)\$" $name -> other] && $other > $drive
+        && $name ni {sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1}
+        && ($best eq "" || $other < [lindex $best 0])} {
+      set best [list $other $name]
+    }
+  }
+  return [lindex $best 1]
+}
+proc pins_centre {iterms} {
+  set micron [expr {double([$::block getDbUnitsPerMicron])}]
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $micron / [llength $iterms]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $micron / [llength $iterms]}]
+  }
+  return [list $x $y]
+}
+proc load_groups {iterms} {
+  if {[llength $iterms] <= 8} {
+    return [list $iterms]
+  }
+  set keyed [lmap iterm $iterms {list {*}[pins_centre [list $iterm]] $iterm}]
+  set xs [lmap item $keyed {lindex $item 0}]
+  set ys [lmap item $keyed {lindex $item 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lmap item [lsort -real -index $axis $keyed] {lindex $item 2}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]]] [load_groups [lrange $sorted $half end]]]
+}
+proc fix_electrical {} {
+  set ::buffered_drivers {}
+  for {set round 1} {$round <= 3} {incr round} {
+    set drivers {}
+    foreach name [electrical_violators] {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        lappend drivers $driver
+      }
+    }
+    set sized 0
+    set buffered 0
+    foreach driver [lsort -unique $drivers] {
+      set cell [get_cells -of_objects $driver]
+      set larger [next_size [get_name [get_lib_cells -of_objects $cell]]]
+      if {$larger ne ""} {
+        replace_cell $cell $larger
+        incr sized
+      } elseif {![string match RM_* [get_name [get_lib_cells -of_objects $cell]]]
+                && [get_full_name $driver] ni $::buffered_drivers} {
+        # A cell without a larger size gets buffers that take over its load, at most eight pins each (the kit's
+        # fanout limit), each at the centre of its pins. The driver's net keeps its extracted wire until the next
+        # round, so it still reads as overloaded here and is buffered only once.
+        lappend ::buffered_drivers [get_full_name $driver]
+        set net [get_nets -of_objects $driver]
+        set loads [get_pins -of_objects $net -filter "direction==input"]
+        foreach group [load_groups [lmap pin $loads {sta::sta_to_db_pin $pin}]] {
+          set pins [lmap iterm $group {sta::find_pin [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]}]
+          insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [pins_centre $group] \
+            -buffer_name eco_drive -net_name eco_drive_net
+          incr buffered
+        }
+      }
+    }
+    puts "eco: round $round sized up $sized drivers and buffered $buffered"
+    if {$sized + $buffered == 0} {
+      break
+    }
+  }
+}
+
 # MODE
 # The func mode gets every repair. The shift mode runs as a second session on the func session's result and
 # repairs the scan_en tree's slew and capacitance and the hold of the shift paths and of scan_en, which the func
@@ -261,100 +359,7 @@ if {$::env(ECO_MODE) eq "func"} {
   # 30 ps on hold.
   repair_design -slew_margin 10 -cap_margin 10
 
-  # Where routed wires run longer than repair_design's Steiner estimate, it sees no need to buffer, and the miss
-  # stays. The driver of each pin still over its slew or capacitance limit is then sized up a step of the same
-  # footprint, or buffered where it has no larger size, for up to three rounds.
-  proc electrical_violators {} {
-    report_check_types -max_slew -max_capacitance -violators > $::reports/violators.rpt
-    set in [open $::reports/violators.rpt]
-    set pins {}
-    foreach line [split [read $in] "\n"] {
-      if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
-        lappend pins $name
-      }
-    }
-    close $in
-    return [lsort -unique $pins]
-  }
-  proc next_size {master} {
-    if {![regexp {^(.*)_(\d+)$} $master -> stem drive]} {
-      return ""
-    }
-    set best ""
-    foreach cell [get_lib_cells -quiet ${stem}_*] {
-      set name [get_name $cell]
-      if {[regexp "^${stem}_(\\d+)\$" $name -> other] && $other > $drive
-          && $name ni {sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1}
-          && ($best eq "" || $other < [lindex $best 0])} {
-        set best [list $other $name]
-      }
-    }
-    return [lindex $best 1]
-  }
-  proc pins_centre {iterms} {
-    set micron [expr {double([$::block getDbUnitsPerMicron])}]
-    set x 0.0
-    set y 0.0
-    foreach iterm $iterms {
-      set box [[$iterm getInst] getBBox]
-      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $micron / [llength $iterms]}]
-      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $micron / [llength $iterms]}]
-    }
-    return [list $x $y]
-  }
-  proc load_groups {iterms} {
-    if {[llength $iterms] <= 8} {
-      return [list $iterms]
-    }
-    set keyed [lmap iterm $iterms {list {*}[pins_centre [list $iterm]] $iterm}]
-    set xs [lmap item $keyed {lindex $item 0}]
-    set ys [lmap item $keyed {lindex $item 1}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set sorted [lmap item [lsort -real -index $axis $keyed] {lindex $item 2}]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]]] [load_groups [lrange $sorted $half end]]]
-  }
-  set ::buffered_drivers {}
-  for {set round 1} {$round <= 3} {incr round} {
-    set drivers {}
-    foreach name [electrical_violators] {
-      set pin [sta::find_pin $name]
-      if {$pin eq "NULL" || $pin eq ""} {
-        continue
-      }
-      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-        lappend drivers $driver
-      }
-    }
-    set sized 0
-    set buffered 0
-    foreach driver [lsort -unique $drivers] {
-      set cell [get_cells -of_objects $driver]
-      set larger [next_size [get_name [get_lib_cells -of_objects $cell]]]
-      if {$larger ne ""} {
-        replace_cell $cell $larger
-        incr sized
-      } elseif {![string match RM_* [get_name [get_lib_cells -of_objects $cell]]]
-                && [get_full_name $driver] ni $::buffered_drivers} {
-        # A cell without a larger size gets buffers that take over its load, at most eight pins each (the kit's
-        # fanout limit), each at the centre of its pins. The driver's net keeps its extracted wire until the next
-        # round, so it still reads as overloaded here and is buffered only once.
-        lappend ::buffered_drivers [get_full_name $driver]
-        set net [get_nets -of_objects $driver]
-        set loads [get_pins -of_objects $net -filter "direction==input"]
-        foreach group [load_groups [lmap pin $loads {sta::sta_to_db_pin $pin}]] {
-          set pins [lmap iterm $group {sta::find_pin [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]}]
-          insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [pins_centre $group] \
-            -buffer_name eco_drive -net_name eco_drive_net
-          incr buffered
-        }
-      }
-    }
-    puts "eco: round $round sized up $sized drivers and buffered $buffered"
-    if {$sized + $buffered == 0} {
-      break
-    }
-  }
+  fix_electrical
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
   repair_timing -hold -hold_margin 0.03 -verbose
   eco_report repaired
@@ -369,6 +374,7 @@ if {$::env(ECO_MODE) eq "func"} {
 } else {
   # The scan_en tree is constant in the func mode, so its slew and capacitance are judged only here.
   repair_design -slew_margin 10 -cap_margin 10
+  fix_electrical
   repair_timing -hold -hold_margin 0.03 -verbose
   eco_report repaired
 }
