@@ -99,3 +99,13 @@ Overflow is from global routing, and area is the standard-cell area.
      - 0
      - pass (sign-off, with the extra rules)
      - 62% of the core
+   * - r09, clean ``make signoff``, fitted RC, ``scan_en`` held in ``func``
+     - ``6a62e1c``
+     - GDS after three ECO rounds; sign-off stopped after LVS (see the record)
+     - +0.100 (sign-off)
+     - 0
+     - +0.037 (sign-off)
+     - 0
+     - not finished
+     - 62% of the core
+
