@@ -67,9 +67,6 @@ Closed:
 - Constraints for the `func` and `shift` modes, with the test protocol of
   the specification: no at-speed capture, `scan_en` held at 0 in `func` and
   timed with its 10 ns budget in `shift`.
-- The flow's wire estimates fitted to sign-off's extraction and corners: the
-  base layout now reaches sign-off at -0.007 ns before any ECO, against
-  -0.621 ns before (r09's record has the table by path group).
 - The floorplan, power grid, scan chains, test-enable trees, the designed
   clock tree, routing, the ECO stage, GDS and the hand-off views with their
   read-back (`make views`, `make views-readback`).
@@ -87,6 +84,11 @@ the block is one level with no hardened partition.
 Open:
 - A whole sign-off run on the fixed flow (r10, running) and then one
   `make signoff` from a clean checkout that ends in SIGNOFF PASS.
+- The flow's wire estimates are fitted to sign-off's extraction and corners,
+  and the base layout now reaches sign-off at -0.007 ns with 8 slew and 8
+  capacitance misses before any ECO (r09), against -0.621 ns, 10 and 22
+  before the fit. The first ECO round repairs them; the flow alone does not
+  yet reach sign-off clean.
 - Clock skew 0.616 ns by the project's check on r08; the rebuilt tree has not
   yet been judged by it (r09's checks did not run).
 - Three mutants survive. Two change nothing that any input can reach (the
