@@ -211,6 +211,7 @@ proc load_changed_nets {} {
     incr loaded
   }
   puts "eco: wire load set on $loaded changed nets"
+  return $loaded
 }
 
 # ROOM FOR THE REPAIR
@@ -364,13 +365,16 @@ if {$::env(ECO_MODE) eq "func"} {
   repair_timing -hold -hold_margin 0.03 -verbose
   eco_report repaired
 
-  # The changed nets are timed again with their wire load, and repaired once more.
-  load_changed_nets
-  eco_report loaded
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin 0.03 -verbose
-  eco_report reloaded
+  # The changed nets are timed again with their wire load, and repaired once more. Where no net got a load, the
+  # pass has nothing new to see: in one such round its repair_design stopped on a resized driver's net with
+  # RSZ-0074 (no tree from the incremental global route).
+  if {[load_changed_nets] > 0} {
+    eco_report loaded
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+    repair_timing -hold -hold_margin 0.03 -verbose
+    eco_report reloaded
+  }
 } else {
   # The scan_en tree is constant in the func mode, so its slew and capacitance are judged only here.
   repair_design -slew_margin 10 -cap_margin 10
