@@ -37,6 +37,12 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the core reset asserts at any time and is released through reset synchronizers on clk and hclk"
 
+[[crossing]]
+scheme = "static"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in a test, test_mode hands every flop's reset to rst_n, which the tester holds high through the shift and the capture (Specification, Test protocol)"
+
 [[allow]]
 what = "unread_input"
 names = ["haddr[0]", "haddr[1]", "htrans[0]"]
