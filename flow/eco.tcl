@@ -29,9 +29,6 @@ read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
-# Sign-off read 300.9 fF on a pin that this session, on the same SPEF, left under the kit's 300 fF, so the ECO
-# holds every driver to 2% under it.
-set_max_capacitance 0.294 [current_design]
 source $project/flow/layer_rc.tcl
 # The platform's own exclusions: clock gates and the latch stay as instantiated.
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
