@@ -108,4 +108,13 @@ Overflow is from global routing, and area is the standard-cell area.
      - 0
      - not finished
      - 62% of the core
+   * - r10, placement onward again, ECO to a clean round, whole sign-off
+     - ``f5879aa`` flow, ECO rounds 2 and 3 of ``5855510`` (see the record)
+     - GDS, whole sign-off run
+     - +0.109 (sign-off)
+     - 0
+     - +0.037 (sign-off)
+     - 0
+     - see the record
+     - 62% of the core
 
