@@ -9,7 +9,7 @@ FFTs in place, and sends 1,024 log-magnitude bins (unsigned Q6.10) out two per
 cycle. Two sets of four two-port 512x32 SRAMs ping-pong between gridding and
 processing. Configuration is over AHB-Lite at 50 MHz.
 
-![Routed layout, run r08](runs/r08_routed.png)
+![Routed layout, run r10](runs/r10_routed.png)
 
 The block is **not signed off**. The RTL is frozen (see below), and the whole
 flow runs from the checkout with `make signoff`: synthesis, scan, the designed
@@ -17,14 +17,16 @@ clock tree, routing, ECO rounds on the routed database against sign-off's own
 parasitics until a round finds nothing to repair, GDS, the `signoff` run and
 the project's checks.
 
-r09, the first `make signoff` from a clean checkout (commit `6a62e1c`), met
-setup and hold in both modes at every corner at sign-off, but its sign-off
-run was stopped after LVS, and it had shown a netlist name clash in the
-test-enable tree and one driver over its capacitance limit in the shift mode.
-Both are fixed (`f5879aa`, `333ed59`). r10, the same `make signoff` in the
-working checkout from placement onward, is the run that decides; until its
-record lands, the figures below are r09's where it measured them and r08's
-elsewhere.
+The last whole sign-off run, r10 (flow of commit `f5879aa`, ECO of
+`5855510`, record in `runs/r10_signoff.rst`), met setup and hold in both modes
+at every corner and passed parasitics, power, IR drop, gate simulation,
+equivalence and LVS. It failed `crossings` on `rst_n` in the shift mode, which
+is now listed as static there and passes on r10's layout by itself, and
+`electrical` on one pin at 300.9 fF against 300 fF. The project's clock-tree
+check misses insertion delay and skew. These stand in `signoff/pending`.
+r09, the first `make signoff` from a clean checkout, was stopped after LVS,
+when a kill meant for another run on the machine matched it too; no clean run
+has yet gone end to end. r10's DRC had not finished at this commit.
 
 ## Targets and results
 
@@ -33,21 +35,22 @@ on the RTL of commit `fe94236`, which has not changed since.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` | 8.0 ns, setup at 1.08 V 125 C with 5% OCV | met at sign-off, +0.100 ns worst (`func`, slow) | r09 |
-| Fabric clock `hclk` | 20.0 ns | met at sign-off | r09 |
-| Scan shift and capture | 40 ns | met at sign-off (`shift`, slow: +13.39 ns) | r09 |
-| Hold | fast corner, 50 ps uncertainty | met at sign-off, +0.037 ns worst in both modes | r09 |
-| Ports | budgets of the Interface note | met at sign-off in both modes | r09 |
-| Clock insertion | at most 2.7 ns | 2.557 ns (`clk`), 0.840 ns (`hclk`), sign-off parasitics | r08 |
-| Clock skew | within 0.6 ns | 0.616 ns (`clk`, missed), 0.086 ns (`hclk`) | r08 |
-| Clock-pin slew | 150 ps at typical | met at sign-off | r09 |
-| Slew, capacitance, fanout | Liberty's and the SDC's | one driver at 308.4 fF against 300 fF in `shift` (fixed since) | r09 |
-| Outline | 1.5:1 at 54% starting utilization | die 2,466.00 x 1,644.00 um, 54.0%; 62% after routing | r02, r09 |
-| Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | held by `make floorplan-check`; nothing on TopMetal2 (TM2.bR check) | r02, r08 |
-| Static IR drop | within 3% per rail | 0.05% on `VDD`, 0.07% on `VSS`, static, fed at the block's 34 TopMetal1 pin shapes of each rail | r08 |
-| Idle power | at most 15% of sustained | 7.68% (standard cells, routed, sign-off parasitics) | r08 |
-| Half-rate power | at most 65% of sustained | 54.25% | r08 |
-| Gated flops | at least 90% | 99.38% | r08 |
+| Core clock `clk` | 8.0 ns, setup at 1.08 V 125 C with 5% OCV | met at sign-off, +0.109 ns worst (`func`, slow) | r10 |
+| Fabric clock `hclk` | 20.0 ns | met at sign-off | r10 |
+| Scan shift and capture | 40 ns | met at sign-off (`shift`, slow: +11.34 ns) | r10 |
+| Hold | fast corner, 50 ps uncertainty | met at sign-off, +0.037 ns worst in both modes | r10 |
+| Ports | budgets of the Interface note | met at sign-off in both modes | r10 |
+| Clock insertion | at most 2.7 ns | 2.846 ns (`clk`, missed), 0.839 ns (`hclk`), sign-off parasitics, slow | r10 |
+| Clock skew | within 0.6 ns | 0.763 ns (`clk`, missed), 0.083 ns (`hclk`) | r10 |
+| Clock-pin slew | 150 ps at typical | met at sign-off | r10 |
+| Slew, capacitance, fanout | Liberty's and the SDC's | one pin at 300.9 fF against 300 fF (`_211521_`, both modes, slow) | r10 |
+| Outline | 1.5:1 at 54% starting utilization | die 2,466.00 x 1,644.00 um, 54.0%; 62.1% after routing | r02, r10 |
+| Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | held by `make floorplan-check`; nothing on TopMetal2 (TM2.bR check) | r02, r10 |
+| Static IR drop | within 3% per rail | 0.06% on `VDD` (0.694 mV), 0.07% on `VSS` (0.894 mV), static, fed at the block's 34 TopMetal1 pin shapes of each rail | r10 |
+| Idle power | at most 15% of sustained | 8.50% (standard cells, routed, sign-off parasitics) | r10 |
+| Half-rate power | at most 65% of sustained | 54.64% | r10 |
+| Sustained power | (reported) | 37.49 mW standard cells and 16.92 mW SRAM (estimate, typical model); sign-off's figure 53.6 mW | r10 |
+| Gated flops | at least 90% | 99.38% | r10 |
 | Latency | at most 8,000 cycles | 7,764 cycles (`bench_latency_cycles`) | r02 |
 | Processing | at most 10,000 cycles | 7,761 cycles (`bench_process_cycles`) | r02 |
 | Cells | at most 64,000 planned | 60,553 logic cells (flat, `LANES` = 1) | r02 |
@@ -70,33 +73,44 @@ Closed:
 - The floorplan, power grid, scan chains, test-enable trees, the designed
   clock tree, routing, the ECO stage, GDS and the hand-off views with their
   read-back (`make views`, `make views-readback`).
-- On r09: design, size, bench, placement, antenna, grid, corners, macros,
-  coverage, constrained, clocks, exceptions, sdc, routing, mutants and LVS
-  passed, and setup and hold were met in both modes.
+- On r10: lock, design, size, structure, bench, equivalence, coverage,
+  placement, parasitics, slack, corners, antenna, grid, constrained, clocks,
+  exceptions, sdc, macros, power, gate simulation, routing, mutants, IR drop,
+  RTL and LVS passed, and the ECO ended on a round with no miss in either mode.
 - The project's checks of the floorplan and core utilization, gated share,
   power ratio, TopMetal2 spacing, the four-state reset simulation and the scan
-  shift simulation passed on r08; each is seen to fail on a bad input
+  shift simulation passed on r10; each is seen to fail on a bad input
   (`make check-selftest`, and `make floorplan-check-bad`).
 
 Flat timing across levels and a shared IR-drop budget do not apply, because
 the block is one level with no hardened partition.
 
 Open:
-- A whole sign-off run on the fixed flow (r10, running) and then one
-  `make signoff` from a clean checkout that ends in SIGNOFF PASS.
+- One `make signoff` from a clean checkout that ends in SIGNOFF PASS. r09
+  was stopped after LVS, and r10 ran from placement onward in the working
+  checkout, with its last two ECO rounds run by hand (see its record).
+- One pin over its capacitance limit by 0.9 fF (r10). The ECO's last round
+  read it under the limit on the same extraction, and has no margin on each
+  pin's own limit yet.
+- `crossings` in the shift mode: `rst_n` is now listed as static there, which
+  passed on r10's layout in a run of that check alone, not yet in a whole run.
+- The `clk` tree: 2.846 ns insertion and 0.763 ns skew at the slow corner
+  with sign-off's parasitics (r10), against 2.7 and 0.6 ns. Splitting spread
+  leaf gates removed r08's long leaf, but the tree as a whole got later and
+  wider; the cause has not been traced.
 - The flow's wire estimates are fitted to sign-off's extraction and corners,
   and the base layout now reaches sign-off at -0.007 ns with 8 slew and 8
-  capacitance misses before any ECO (r09), against -0.621 ns, 10 and 22
+  capacitance misses before any ECO (r09, r10), against -0.621 ns, 10 and 22
   before the fit. The first ECO round repairs them; the flow alone does not
   yet reach sign-off clean.
-- Clock skew 0.616 ns by the project's check on r08; the rebuilt tree has not
-  yet been judged by it (r09's checks did not run).
+- The hand-off views and their read-back were built and checked on r08's
+  layout only (see `flow/views.mk`); they have not been built from r10, and the
+  read-back's bad-input target has not been run.
 - Three mutants survive. Two change nothing that any input can reach (the
   clear address is already 0 when a clear begins; a pool select register is
   always loaded before it is read), and one is in the stride doubling of the
   dispersion lanes, which `LANES` = 1 never uses.
-- Sign-off's DRC did not check density (its note on r07 and r08), and the
-  layout has no metal fill for density.
+- Sign-off's DRC did not check density, and the layout has no metal fill.
 
 ## Tools
 
