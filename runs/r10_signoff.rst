@@ -129,10 +129,16 @@ From ``make -k checks`` on this layout with this run's SPEF files::
 The ``clk`` tree is later and wider than r08's (2.557 and 0.616 ns): the
 latest sink is ``u_processor.u_pool.g_first[1].g_multiplier[2].upper[22]``
 at 2.846 ns and the earliest ``u_gridder.u_front_end.port_data[2]`` at
-2.084 ns, at the slow corner. The flow's own balance step had put the latest
-sink at 2.670 ns. Splitting spread leaves removed the clock-pin slew buffer
-(no pin over 130 ps at typical), but the tree as a whole did not meet the two
-targets. The cause has not been traced; the change of wire RC for the tree's
-estimates (``flow/layer_rc.tcl``) is the first candidate, since the tree
-builder and the balance step now see 12% more capacitance at the slow corner
-than before.
+2.084 ns, at the slow corner. Splitting spread leaves removed the clock-pin slew buffer (no pin over
+130 ps at typical), but the tree as a whole did not meet the two targets. The
+flow's balance step (``flow/post_cts.tcl``, placement estimate) read::
+
+    r08 base: tree balance: latest clk sink 2.468 ns, 330 delay cells
+    r10 base: tree balance: latest clk sink 2.670 ns, 458 delay cells
+
+So the tree was already 0.2 ns later in the flow's own estimate, which now
+takes 12% more wire capacitance at the slow corner (``flow/layer_rc.tcl``),
+and sign-off's extraction added 0.18 ns to that, against 0.09 ns on r08. The
+balance step aligns the early roots to the estimate within 0.4 ns, and
+sign-off's spread came out at 0.763 ns. The cause of the later tree has not
+been traced further.
