@@ -142,3 +142,14 @@ and sign-off's extraction added 0.18 ns to that, against 0.09 ns on r08. The
 balance step aligns the early roots to the estimate within 0.4 ns, and
 sign-off's spread came out at 0.763 ns. The cause of the later tree has not
 been traced further.
+
+DRC and verdict
+---------------
+
+The run's DRC and its last line::
+
+    PASS  drc          3 of 3 items passed, 5940 s
+            note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+    SIGNOFF FAIL redwing_nufft (not signed off): 27 passed; failed: crossings, electrical; not applicable: frozen, rebuilt, levels, faults, record

@@ -115,6 +115,6 @@ Overflow is from global routing, and area is the standard-cell area.
      - 0
      - +0.037 (sign-off)
      - 0
-     - see the record
+     - pass (sign-off, with the extra rules)
      - 62% of the core
 

@@ -26,7 +26,7 @@ is now listed as static there and passes on r10's layout by itself, and
 check misses insertion delay and skew. These stand in `signoff/pending`.
 r09, the first `make signoff` from a clean checkout, was stopped after LVS,
 when a kill meant for another run on the machine matched it too; no clean run
-has yet gone end to end. r10's DRC had not finished at this commit.
+has yet gone end to end. r10's DRC with the kit's deck and its extra rules passed (density not checked).
 
 ## Targets and results
 
