@@ -87,6 +87,16 @@ proc eco_report {stage} {
 }
 eco_report before
 
+# CAPACITANCE MARGIN
+# OpenSTA's capacitance violation count and violator report pass a pin that is over its limit by less than a
+# rounding tolerance: r10's ECO read its layout as clean while one pin stood 0.85 fF over 300 fF, and sign-off
+# failed it. The ECO takes the worst capacitance slack itself, and mends the worst pin's driver until every pin
+# has at least cap_margin pF of slack, which also covers a small difference between the ECO's and sign-off's
+# reading of the same extraction.
+set cap_margin 0.009
+proc capacitance_margin_met {} {
+  return [expr {[sta::max_capacitance_check_slack] >= $::cap_margin}]
+}
 # NOTHING TO REPAIR
 # A round whose extracted layout has no miss in this mode writes its input unchanged, and the stage then stops.
 proc write_touched {count} {
@@ -125,7 +135,8 @@ proc typical_slew {pin} {
 }
 set setup_miss [expr {$::env(ECO_MODE) eq "func" && [sta::worst_slack_cmd max] < 0.0}]
 if {!$setup_miss && [sta::worst_slack_cmd min] >= 0.0 && [sta::max_slew_violation_count] == 0
-    && [sta::max_capacitance_violation_count] == 0 && [fanout_misses $reports/before_electrical.rpt] == 0
+    && [sta::max_capacitance_violation_count] == 0 && [capacitance_margin_met]
+    && [fanout_misses $reports/before_electrical.rpt] == 0
     && [clock_slew_misses] == 0} {
   puts "eco: no miss in the $::env(ECO_MODE) mode, layout written unchanged"
   write_touched 0
@@ -289,25 +300,9 @@ proc fix_electrical {} {
     set sized 0
     set buffered 0
     foreach driver [lsort -unique $drivers] {
-      set cell [get_cells -of_objects $driver]
-      set larger [next_size [get_name [get_lib_cells -of_objects $cell]]]
-      if {$larger ne ""} {
-        replace_cell $cell $larger
-        incr sized
-      } elseif {![string match RM_* [get_name [get_lib_cells -of_objects $cell]]]
-                && [get_full_name $driver] ni $::buffered_drivers} {
-        # A cell without a larger size gets buffers that take over its load, at most eight pins each (the kit's
-        # fanout limit), each at the centre of its pins. The driver's net keeps its extracted wire until the next
-        # round, so it still reads as overloaded here and is buffered only once.
-        lappend ::buffered_drivers [get_full_name $driver]
-        set net [get_nets -of_objects $driver]
-        set loads [get_pins -of_objects $net -filter "direction==input"]
-        foreach group [load_groups [lmap pin $loads {sta::sta_to_db_pin $pin}]] {
-          set pins [lmap iterm $group {sta::find_pin [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]}]
-          insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [pins_centre $group] \
-            -buffer_name eco_drive -net_name eco_drive_net
-          incr buffered
-        }
+      switch [mend_driver $driver] {
+        sized {incr sized}
+        buffered {incr buffered}
       }
     }
     puts "eco: round $round sized up $sized drivers and buffered $buffered"
@@ -315,6 +310,51 @@ proc fix_electrical {} {
       break
     }
   }
+}
+
+# A driver is sized up a step, or, without a larger size, gets buffers that take over its load, at most eight
+# pins each (the kit's fanout limit), each at the centre of its pins. The driver's net keeps its extracted wire
+# until the next round, so it still reads as overloaded here and is buffered only once. Returns what was done.
+proc mend_driver {driver} {
+  set cell [get_cells -of_objects $driver]
+  set larger [next_size [get_name [get_lib_cells -of_objects $cell]]]
+  if {$larger ne ""} {
+    replace_cell $cell $larger
+    return sized
+  }
+  if {[string match RM_* [get_name [get_lib_cells -of_objects $cell]]] || [get_full_name $driver] in $::buffered_drivers} {
+    return none
+  }
+  lappend ::buffered_drivers [get_full_name $driver]
+  set net [get_nets -of_objects $driver]
+  set loads [get_pins -of_objects $net -filter "direction==input"]
+  foreach group [load_groups [lmap pin $loads {sta::sta_to_db_pin $pin}]] {
+    set pins [lmap iterm $group {sta::find_pin [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [pins_centre $group] \
+      -buffer_name eco_drive -net_name eco_drive_net
+  }
+  return buffered
+}
+
+# The worst pin is mended by fix_capacitance_margin, whose margin is defined with the clean test above.
+proc fix_capacitance_margin {} {
+  set mended 0
+  for {set step 0} {$step < 50 && ![capacitance_margin_met]} {incr step} {
+    report_check_types -max_capacitance > $::reports/worst_capacitance.rpt
+    set in [open $::reports/worst_capacitance.rpt]
+    set text [read $in]
+    close $in
+    if {![regexp -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-?[0-9.]+} $text -> name]} {
+      utl::error FLW 940 "no pin in the worst capacitance report: $::reports/worst_capacitance.rpt"
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [sta::find_pin $name]] -filter "direction==output"]
+    if {[llength $driver] != 1 || [mend_driver $driver] eq "none"} {
+      puts "eco: capacitance margin: $name can't be mended here"
+      break
+    }
+    incr mended
+  }
+  puts "eco: capacitance margin: $mended drivers mended, worst slack [format %.4f [sta::max_capacitance_check_slack]] pF"
 }
 
 # MODE
@@ -361,6 +401,7 @@ if {$::env(ECO_MODE) eq "func"} {
   repair_design -slew_margin 10 -cap_margin 10
 
   fix_electrical
+  fix_capacitance_margin
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
   repair_timing -hold -hold_margin 0.03 -verbose
   eco_report repaired
@@ -379,6 +420,7 @@ if {$::env(ECO_MODE) eq "func"} {
   # The scan_en tree is constant in the func mode, so its slew and capacitance are judged only here.
   repair_design -slew_margin 10 -cap_margin 10
   fix_electrical
+  fix_capacitance_margin
   repair_timing -hold -hold_margin 0.03 -verbose
   eco_report repaired
 }
