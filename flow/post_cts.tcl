@@ -2,8 +2,9 @@
 # Sinks close to the clock pin arrive over a nanosecond before the east column. Each root of register, macro or
 # gated sinks whose earliest sink leads the latest sink of the clock by more than balance_window gets delay cells
 # ahead of it, so that every register and macro of the core clock lies within the window. Latencies are late
-# arrivals at the slow corner.
-set balance_window 0.4
+# arrivals at the slow corner. The window is half the skew target less the spread that sign-off adds: in r10,
+# sign-off's extraction read the tree 0.16 ns wider than this estimate did (0.763 ns against 0.604 ns).
+set balance_window 0.3
 
 # The root of a sink is the first clock gate above it, or the first buffer of a tap's tree, which the tree
 # builder names after the tap. Delay goes in at the root's input.
@@ -26,40 +27,54 @@ proc balance_root {iterm} {
   return ""
 }
 
-# A timing update comes first, so that every clock pin has its arrival.
-sta::worst_slack_cmd max
-set earliest [dict create]
-set latest 0.0
-foreach pin [sta::all_registers -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  if {$path eq "NULL" || ![regexp {^\S+ \S+ \S+ clk } [$path tag]]} {
-    continue
+# A root's delay cells go in over up to three passes, each on the arrivals that the passes before left: the cells'
+# delays depend on their load and input slew, and in r10 the nominal steps (0.65, 0.3 and 0.1 ns) were 10 to 25%
+# over what the cells gave, so the earliest sinks stayed 0.2 ns short of the window. The steps are the delays
+# that r10's tree estimate read for each cell at the slow corner.
+proc clock_arrivals {} {
+  sta::worst_slack_cmd max
+  set earliest [dict create]
+  set latest 0.0
+  foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL" || ![regexp {^\S+ \S+ \S+ clk } [$path tag]]} {
+      continue
+    }
+    set arrival [expr {[$path arrival] * 1e9}]
+    set latest [expr {max($latest, $arrival)}]
+    set root [balance_root $iterm]
+    if {$root ne ""} {
+      dict set earliest $root [expr {[dict exists $earliest $root] ? min([dict get $earliest $root], $arrival) : $arrival}]
+    }
   }
-  set arrival [expr {[$path arrival] * 1e9}]
-  set latest [expr {max($latest, $arrival)}]
-  set root [balance_root $iterm]
-  if {$root ne ""} {
-    dict set earliest $root [expr {[dict exists $earliest $root] ? min([dict get $earliest $root], $arrival) : $arrival}]
-  }
+  return [list $latest $earliest]
 }
 
-# Delay cells of about 0.65 and 0.3 ns and a buffer of about 0.1 ns at the slow corner.
-set steps {sg13g2_dlygate4sd3_1 0.65 sg13g2_dlygate4sd1_1 0.3 sg13g2_buf_2 0.1}
+set steps {sg13g2_dlygate4sd3_1 0.58 sg13g2_dlygate4sd1_1 0.22 sg13g2_buf_2 0.11}
 set delay_cells 0
-dict for {root arrival} $earliest {
-  set lead [expr {$latest - $balance_window - $arrival}]
-  if {$lead <= 0.0} {
-    continue
-  }
-  set pin [sta::find_pin [string map {\\ {}} "[[$root getInst] getName]/[[$root getMTerm] getName]"]]
-  foreach {cell step} $steps {
-    set threshold [expr {$cell eq [lindex $steps end-1] ? $step / 2.0 : $step * 0.9}]
-    while {$lead > $threshold} {
-      insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name clock_delay
-      set lead [expr {$lead - $step}]
-      incr delay_cells
+for {set pass 1} {$pass <= 3} {incr pass} {
+  lassign [clock_arrivals] latest earliest
+  set added 0
+  dict for {root arrival} $earliest {
+    set lead [expr {$latest - $balance_window - $arrival}]
+    if {$lead <= 0.0} {
+      continue
     }
+    set pin [sta::find_pin [string map {\\ {}} "[[$root getInst] getName]/[[$root getMTerm] getName]"]]
+    foreach {cell step} $steps {
+      set threshold [expr {$cell eq [lindex $steps end-1] ? $step / 2.0 : $step * 0.9}]
+      while {$lead > $threshold} {
+        insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name clock_delay
+        set lead [expr {$lead - $step}]
+        incr added
+      }
+    }
+  }
+  incr delay_cells $added
+  puts "tree balance pass $pass: latest clk sink [format %.3f $latest] ns, $added delay cells"
+  if {$added == 0} {
+    break
   }
 }
 puts "tree balance: latest clk sink [format %.3f $latest] ns, $delay_cells delay cells"
