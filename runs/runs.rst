@@ -117,4 +117,12 @@ Overflow is from global routing, and area is the standard-cell area.
      - 0
      - pass (sign-off, with the extra rules)
      - 62% of the core
-
+   * - r10 views, hand-off views of r10's layout and their read-back
+     - ``bcb90d8`` (``flow/views.mk``)
+     - views written and read back; bad-input target failed as it should
+     - as r10
+     - as r10
+     - as r10
+     - as r10
+     - as r10
+     - as r10
