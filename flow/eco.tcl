@@ -133,8 +133,34 @@ proc typical_slew {pin} {
   }
   return $worst
 }
+# OPEN NETS
+# ECO_OPEN_NETS names a file of the nets that sign-off's parasitics run found open or partly routed in this
+# round's input, one a line (empty in the shift session, which takes the func session's result). Their wires are
+# removed below and routed again, whatever else the round does.
+set open_nets {}
+if {[info exists ::env(ECO_OPEN_NETS)] && $::env(ECO_OPEN_NETS) ne ""} {
+  set in [open $::env(ECO_OPEN_NETS)]
+  foreach name [split [string trim [read $in]] "\n"] {
+    if {$name eq ""} {
+      continue
+    }
+    # Sign-off prints names without the database's escapes before brackets.
+    foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+      if {[[ord::get_db_block] findNet $candidate] ne "NULL"} {
+        lappend open_nets $candidate
+        break
+      }
+    }
+    if {[llength $open_nets] == 0 || [lindex $open_nets end] ni [list $name [string map {[ \\[ ] \\]} $name]]} {
+      utl::error FLW 941 "open net $name from $::env(ECO_OPEN_NETS) is not in the database"
+    }
+  }
+  close $in
+  puts "eco: [llength $open_nets] open nets to route again: $open_nets"
+}
+
 set setup_miss [expr {$::env(ECO_MODE) eq "func" && [sta::worst_slack_cmd max] < 0.0}]
-if {!$setup_miss && [sta::worst_slack_cmd min] >= 0.0 && [sta::max_slew_violation_count] == 0
+if {!$setup_miss && [llength $open_nets] == 0 && [sta::worst_slack_cmd min] >= 0.0 && [sta::max_slew_violation_count] == 0
     && [sta::max_capacitance_violation_count] == 0 && [capacitance_margin_met]
     && [fanout_misses $reports/before_electrical.rpt] == 0
     && [clock_slew_misses] == 0} {
@@ -451,7 +477,7 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net] && $name ni $open_nets} {
     continue
   }
   set wire [$net getWire]

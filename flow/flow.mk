@@ -25,8 +25,10 @@ final: flow-home
 # in the shift mode. Each round starts from sign-off's extraction of the round before, so the nets that a round
 # adds are timed from their extracted wires in the next. The stage stops at the first round that finds no miss in
 # either mode, or after ECO_ROUNDS rounds. A sign-off parasitics run reports the misses of the layout before it
-# and so may fail; a round goes on only if all three corners' SPEF files were written. The last round's result
-# is the eco variant's 6_1_fill.odb, which the flow's own final report and GDS steps then take up.
+# and so may fail; a round goes on only if all three corners' SPEF files were written. A net that the parasitics
+# run finds open or partly routed is routed again from scratch in the round's func session: in r11 the detailed
+# router's repair around a round's new cells cut a clock trunk net that the round had not touched. The last
+# round's result is the eco variant's 6_1_fill.odb, which the flow's own final report and GDS steps then take up.
 ECO_ROUNDS = 4
 
 # The stage runs again only when the content of its inputs changes: the routed database, the SDC files and
@@ -74,12 +76,16 @@ eco-round:
 	for corner in slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C; do \
 	  test -s $(ECO_THIS)/parasitics/parasitics/$$corner.spef || { echo "no sign-off SPEF for $$corner"; exit 1; }; \
 	done
+	jq -e -r '.checks.parasitics.items[].text' $(ECO_THIS)/parasitics/report.json > $(ECO_THIS)/parasitics_items.txt
+	sed -n 's/.*(unrouted or open?): //p' $(ECO_THIS)/parasitics_items.txt | tr ',' '\n' | sed 's/^ *//; /^$$/d' \
+		| sort -u > $(ECO_THIS)/open_nets
 	ECO_MODE=func ECO_INPUT=$(ECO_LAST)/6_final.odb ECO_SDC=$(FLOW_PROJECT)/constraints/func.sdc \
+		ECO_OPEN_NETS=$(ECO_THIS)/open_nets \
 		ECO_SPEF_DIR=$(ECO_THIS)/parasitics/parasitics ECO_OUTPUT=$(ECO_THIS)/func.odb \
 		ECO_REPORTS=$(ECO_THIS)/reports_func ECO_TOUCHED=$(ECO_THIS)/touched_func \
 		openroad -exit -no_splash -no_init $(FLOW_PROJECT)/flow/eco.tcl > $(ECO_THIS)/eco_func.log 2>&1
 	test -s $(ECO_THIS)/touched_func -a -s $(ECO_THIS)/func.odb
-	ECO_MODE=shift ECO_INPUT=$(ECO_THIS)/func.odb ECO_SDC=$(FLOW_PROJECT)/constraints/shift.sdc \
+	ECO_MODE=shift ECO_INPUT=$(ECO_THIS)/func.odb ECO_SDC=$(FLOW_PROJECT)/constraints/shift.sdc ECO_OPEN_NETS= \
 		ECO_SPEF_DIR=$(ECO_THIS)/parasitics/parasitics ECO_OUTPUT=$(ECO_THIS)/6_final.odb \
 		ECO_REPORTS=$(ECO_THIS)/reports_shift ECO_TOUCHED=$(ECO_THIS)/touched_shift \
 		openroad -exit -no_splash -no_init $(FLOW_PROJECT)/flow/eco.tcl > $(ECO_THIS)/eco_shift.log 2>&1
