@@ -101,8 +101,85 @@ each ``buf_16`` level costs 0.12 to 0.16 ns at the slow corner. The latest
 path holds eight such levels, two clock gates, a drive buffer and a tap. A
 shallower tree needs a builder of wider fanout, which is not written.
 
+A lead, tried after r11 was started and not in it: removing each tree-builder
+buffer whose driver (another such buffer or a tap) can take its loads within
+the fanout of 8 removed 712 buffers on r10's placement and brought the latest
+sink of the estimate from 2.670 to 2.474 ns before balancing. The balance then
+has no tap-tree buffer left to delay and put delay cells ahead of whole taps,
+which made the latest sink 4.087 ns; a balance on subtrees (delay at the
+highest cell whose sinks are all early) kept the latest at 2.541 ns but left a
+spread of about 0.48 ns after repair, with 2,458 hold buffers. Neither is
+ready; the collapse needs a balance that keeps the estimate's spread within
+the window.
+
 Results
 -------
 
-The run was started at 14:43 and had not ended when this section was first
-written; its results are added below when it ends.
+The flow ran from the empty ``build/`` to GDS in 63 minutes (detailed routing
+35 minutes, 0 violations). The tree stage read::
+
+    tree balance pass 1: latest clk sink 2.670 ns, 569 delay cells
+    tree balance pass 2: latest clk sink 2.670 ns, 20 delay cells
+    tree balance pass 3: latest clk sink 2.670 ns, 0 delay cells
+
+The base layout reached sign-off's extraction (the ECO's first parasitics run)
+at setup +0.098 ns, hold +0.051 ns, with 4 slew and 10 capacitance misses.
+The project's clock-tree check on that layout and extraction::
+
+    FIGURE clock_insertion_max_ns_clk 2.854
+    FIGURE clock_skew_ns_clk 0.501
+    MISS clk insertion delay 2.854 ns over 2.7 ns
+
+so the balance brought the skew within 0.6 ns (r10: 0.763 ns), and the
+insertion stays over, as the attempts above predicted.
+
+ECO rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Before (sign-off's extraction of the round before)
+     - Nets routed (func, shift)
+   * - 1
+     - setup +0.098 ns, hold +0.051 ns, 4 slew and 10 capacitance misses;
+       10 drivers sized up, 2 more for the 9 fF margin
+     - 56, 0
+   * - 2
+     - setup +0.089 ns, hold +0.052 ns, no miss; 1 driver for the margin
+     - 6, 0
+   * - 3
+     - setup +0.074 ns, hold +0.052 ns, no miss
+     - 0, 0
+
+Sign-off (``-j 13``) then passed design, size, structure, bench, placement,
+antenna, crossings (``rst_n`` static in ``shift``), coverage, grid, equiv,
+slack (42 of 42), corners, macros, gatesim, clocks, constrained, sdc,
+exceptions, power, mutants, IR drop and rtl, and failed four groups::
+
+    FAIL  parasitics   0 of 3 items passed
+            fail slow_1p08V_125C: 1 of 78806 loaded nets have no or partial parasitics (unrouted or open?): clock_trunk_221652
+    FAIL  electrical   19 of 20 items passed
+            fail pending/capacitance/*: nothing fails under the pending row redwing_nufft:electrical:capacitance/*: remove the row
+    FAIL  routing      5 of 6 items passed
+            fail opens: 1 of 78809 signal nets open: clock_trunk_221652 (u_band_gate.u_cell/CLK on Metal1 at 1159.178 822.260 um does not reach clock_2_tap_3_gate21654/A)
+    FAIL  lvs          9 of 10 items passed
+            fail opens: 1 opens: clock_trunk_221652 is in 2 pieces, the smallest with u_band_gate.u_cell/CLK (1157.52, 822.15)
+
+The run was stopped in DRC, since its layout had to change.
+
+* The open. ``clock_trunk_221652`` (the trunk net at the gap, with the wide
+  rule) was whole in the base layout: the first round's parasitics run found
+  no partly routed net. After round 1 its wire had 129 route elements and 55
+  vias against 132 and 59, and the band gate's clock pin no longer reached
+  it. Round 1 had not touched the net (same pins, same places); its detailed
+  routing of 56 nets started from 436 violations around the new and resized
+  cells, and its repair changed the trunk's wire. The parasitics runs of
+  rounds 2 and 3 named the net, but the ECO's tests are on timing and
+  electrical figures, so it read both rounds as clean. ``e43c315`` makes each
+  round read the nets that its parasitics run names and route them again
+  from scratch in the func session; a round with such a net is not clean.
+* Electrical: the pin of r10 and every other pin met its limit; only the
+  pending row for the r10 miss was left, and ``8f6f581`` removes it.
+
+``make signoff`` then ran again in the same checkout at ``e43c315``: see r12.

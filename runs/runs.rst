@@ -126,3 +126,12 @@ Overflow is from global routing, and area is the standard-cell area.
      - as r10
      - as r10
      - as r10
+   * - r11, ``make signoff`` from a clean checkout, measured tree balance, ECO capacitance margin
+     - ``bcb90d8``
+     - GDS after three ECO rounds; sign-off stopped in DRC on an open clock trunk net (see the record)
+     - +0.074 (ECO's last round, sign-off's extraction)
+     - 0
+     - +0.052 (same)
+     - 0
+     - not finished
+     - 62% of the core
