@@ -20,13 +20,18 @@ the project's checks.
 The last whole sign-off run, r10 (flow of commit `f5879aa`, ECO of
 `5855510`, record in `runs/r10_signoff.rst`), met setup and hold in both modes
 at every corner and passed parasitics, power, IR drop, gate simulation,
-equivalence and LVS. It failed `crossings` on `rst_n` in the shift mode, which
-is now listed as static there and passes on r10's layout by itself, and
-`electrical` on one pin at 300.9 fF against 300 fF. The project's clock-tree
-check misses insertion delay and skew. These stand in `signoff/pending`.
-r09, the first `make signoff` from a clean checkout, was stopped after LVS,
-when a kill meant for another run on the machine matched it too; no clean run
-has yet gone end to end. r10's DRC with the kit's deck and its extra rules passed (density not checked).
+equivalence, LVS and DRC with the kit's extra rules (density not checked). It
+failed `crossings` on `rst_n` in the shift mode, now listed as static there,
+and `electrical` on one pin at 300.9 fF against 300 fF, which the ECO now
+mends with a 9 fF margin. The table below holds r10's figures.
+
+r11 (`runs/r11_clean_signoff.rst`) was the first `make signoff` from a clean
+checkout to reach sign-off, at `bcb90d8`. Crossings, electrical and slack
+passed, and the clock tree's skew came within its target (0.501 ns), but its
+first ECO round had cut a clock trunk net, so parasitics, routing and LVS
+failed on that net; it was stopped in DRC. `e43c315` routes such nets again
+in the next ECO round, and r12, `make signoff` at that commit in r11's
+checkout, follows.
 
 ## Targets and results
 
@@ -87,30 +92,33 @@ the block is one level with no hardened partition.
 
 Open:
 - One `make signoff` from a clean checkout that ends in SIGNOFF PASS. r09
-  was stopped after LVS, and r10 ran from placement onward in the working
-  checkout, with its last two ECO rounds run by hand (see its record).
-- One pin over its capacitance limit by 0.9 fF (r10). The ECO's last round
-  read it under the limit on the same extraction, and has no margin on each
-  pin's own limit yet.
-- `crossings` in the shift mode: `rst_n` is now listed as static there, which
-  passed on r10's layout in a run of that check alone, not yet in a whole run.
-- The `clk` tree: 2.846 ns insertion and 0.763 ns skew at the slow corner
-  with sign-off's parasitics (r10), against 2.7 and 0.6 ns. Splitting spread
-  leaf gates removed r08's long leaf, but the tree as a whole got later and
-  wider; the cause has not been traced.
-- The flow's wire estimates are fitted to sign-off's extraction and corners,
-  and the base layout now reaches sign-off at -0.007 ns with 8 slew and 8
-  capacitance misses before any ECO (r09, r10), against -0.621 ns, 10 and 22
-  before the fit. The first ECO round repairs them; the flow alone does not
-  yet reach sign-off clean.
-- The hand-off views and their read-back were built and checked on r08's
-  layout only (see `flow/views.mk`); they have not been built from r10, and the
-  read-back's bad-input target has not been run.
+  was stopped after LVS, r10 ran from placement onward with two ECO rounds by
+  hand, and r11 found an open net that its ECO had made (fixed in
+  `e43c315`, not yet through a whole run).
+- The `clk` tree's insertion delay: 2.854 ns at the slow corner with
+  sign-off's parasitics on r11's base layout, against 2.7 ns. The latest
+  branch holds eight buffer levels of fanout 2 to 3 below two clock gates;
+  three changes to the tree were tried on r10's placement and none helped
+  (see r11's record). The skew is within target since r11 (0.501 ns).
+- The flow's wire estimates are fitted to sign-off's extraction and corners.
+  The base layout reaches sign-off with setup and hold met but a few slew and
+  capacitance misses before any ECO (r11: +0.098 ns, +0.051 ns, 4 slew and 10
+  capacitance misses), against -0.621 ns before the fit. The first ECO round
+  repairs them; the flow alone does not yet reach sign-off clean.
+- The hand-off views and their read-back were built from r10's layout
+  (`runs/r10_views.rst`): every view passed, and the read-back failed as it
+  should on a SPEF with one resistor changed. Ten slow-corner port checks of
+  `smp_*` and `bin_ready` in the Liberty model read up to 0.29 ns (3.7% of the
+  period) more slack than the netlist, since the model's check arcs carry no
+  derate. They have not been built from a signed-off layout.
 - Three mutants survive. Two change nothing that any input can reach (the
   clear address is already 0 when a clear begins; a pool select register is
   always loaded before it is read), and one is in the stride doubling of the
   dispersion lanes, which `LANES` = 1 never uses.
 - Sign-off's DRC did not check density, and the layout has no metal fill.
+  The kit's density deck on r10's GDS alone: every layer but GatPoly under
+  the whole-chip minimum (Metal2 17.1%), as on r08; the chip fills over the
+  block (`doc/integration.rst`).
 
 ## Tools
 
