@@ -7,14 +7,15 @@ capture logic and its bin pins routed across the die to the frame writer. Ports,
 registers and ordering rules are in the Interface note, and the derivations
 behind the budgets are in the specification.
 
-Measured figures below come from the whole sign-off run r08 and its layout
-(after two ECO rounds). Each topic has one table, and its title names the run,
+Measured figures below come from the runs that each table's title names: r08
+(after two ECO rounds) and r12 (after three ECO rounds). r12's layout has the
+same outline, pins and supply pin shapes as r08's. Each topic has one table,
 so that a later run replaces a table as a whole.
 
 Outline and abstract
 --------------------
 
-.. list-table:: Outline and abstract, r08
+.. list-table:: Outline and abstract, r08 and r12
    :header-rows: 1
 
    * - Item
@@ -48,7 +49,7 @@ Positions are pin centres in um from the lower-left corner of the die. Buses
 run with bit 0 first, from south to north on the west and east edges and from
 west to east on the north and south edges.
 
-.. list-table:: Pin map, r08 layout
+.. list-table:: Pin map, r08 and r12 layouts
    :header-rows: 1
 
    * - Edge
@@ -141,7 +142,7 @@ Clocks
 needs no timing between them at the block's pins. In a test both pins take the
 40 ns test clock.
 
-.. list-table:: Clock insertion delay and skew, r08
+.. list-table:: Clock insertion delay and skew, r12
    :header-rows: 1
 
    * - Clock
@@ -154,24 +155,25 @@ needs no timing between them at the block's pins. In a test both pins take the
    * - ``clk``
      - 8.0 ns, 40 ns
      - 6,675
-     - 2.557 ns
-     - 0.616 ns
-     - 1.190 ns
-     - 0.334 ns
+     - 2.852 ns
+     - 0.501 ns
+     - 1.305 ns
+     - 0.275 ns
    * - ``hclk``
      - 20.0 ns, 40 ns
      - 102
-     - 0.840 ns
-     - 0.086 ns
-     - 0.373 ns
-     - 0.036 ns
+     - 0.855 ns
+     - 0.103 ns
+     - 0.379 ns
+     - 0.044 ns
 
-The project's clock-tree check takes these on r08's layout with r08's sign-off
+The project's clock-tree check takes these on r12's layout with r12's sign-off
 parasitics. Insertion delay is the latest arrival at any register or SRAM clock
 pin, with the 5% late derate, and skew is the spread between the latest and
 earliest of those arrivals. The figures are the same in both modes. The
 specification allows 2.7 ns of insertion delay and 0.6 ns of skew, so the
-``clk`` skew is 16 ps over its limit and is an open item. For balancing the
+``clk`` insertion delay is 152 ps over its limit and is an open item; the skew
+is within its limit. For balancing the
 eight engines, the chip can take the ``clk`` pin of each as a sink with the
 insertion delay above, since all eight are the same layout.
 
@@ -282,24 +284,23 @@ capture registers are not tested either. After a test the chip should apply
 ``rst_n`` with ``test_mode`` and ``scan_en`` at 0, which clears both bank sets
 before the first sweep.
 
-r08 was timed with the constraints of that run, which held ``scan_en`` at 1 in
-``shift`` and bounded it to one core period in ``func``. The present
-constraints (``scan_en`` held at 0 in ``func``, timed as an input in ``shift``)
-have not yet had a whole sign-off run.
+r12 was timed with the present constraints: ``scan_en`` held at 0 in ``func``
+and timed as an input with its 10 ns budget in ``shift``, so the shift paths
+and the capture after ``scan_en`` falls are both timed at 40 ns.
 
 Metal fill
 ----------
 
 The block ships without metal fill. Its GDS holds no filler and no no-fill
-shapes, and sign-off's DRC on r08 did not check density. Fill is therefore the
+shapes, and sign-off's DRC did not check density. Fill is therefore the
 chip's job, over the block as well as around it.
 
 To show how much fill the block needs, we ran the kit's density deck
-(``run_drc.py --density_only``) on r08's GDS alone. The deck then takes the
+(``run_drc.py --density_only``) on r12's GDS alone. The deck then takes the
 block's extent as the chip area, so its whole-chip figures are the block's own
 density.
 
-.. list-table:: Density of the bare block against the kit's rules, r08 GDS
+.. list-table:: Density of the bare block against the kit's rules, r12 GDS
    :header-rows: 1
 
    * - Layers
@@ -310,7 +311,7 @@ density.
    * - Activ
      - 35% to 55%
      - 25% to 65%
-     - 32.1%
+     - 32.2%
      - None
    * - GatPoly
      - At least 15%
@@ -320,28 +321,28 @@ density.
    * - Metal1
      - 35% to 60%
      - 25% to 75%
-     - 27.3%
-     - 5, lowest 22.6%
+     - 27.5%
+     - 4, lowest 22.9%
    * - Metal2
      - 35% to 60%
      - 25% to 75%
      - 17.1%
-     - 24, lowest 10.2%
+     - 24, lowest 10.3%
    * - Metal3
      - 35% to 60%
      - 25% to 75%
-     - 20.8%
-     - 12, lowest 12.5%
+     - 21.0%
+     - 12, lowest 12.7%
    * - Metal4
      - 35% to 60%
      - 25% to 75%
      - 18.1%
-     - 15, lowest 9.3%
+     - 15, lowest 9.6%
    * - Metal5
      - 35% to 60%
      - 25% to 75%
-     - 16.6%
-     - 24, lowest 11.5%
+     - 16.8%
+     - 24, lowest 11.6%
    * - TopMetal1
      - 25% to 70%
      -
