@@ -98,7 +98,7 @@ supply is connected to ``VDD`` inside the block. Both rails leave the block as
 vertical TopMetal1 straps over the full height, and nothing of the block is on
 TopMetal2.
 
-.. list-table:: Supply pins and static IR drop, r08
+.. list-table:: Supply pins and static IR drop, r12
    :header-rows: 1
 
    * - Rail
@@ -107,22 +107,22 @@ TopMetal2.
    * - ``VDD``
      - 34 shapes, 5 um wide, y 6.18 to 1,634.34. 32 straps from x 40.93 at a
        pitch of 75.6 um, and the ring's sides at x 3.66 and 2,457.10
-     - 0.611 mV, 0.05%
+     - 0.726 mV, 0.06%
    * - ``VSS``
      - 34 shapes, 5 um wide. 32 straps from x 30.93 at a pitch of 75.6 um
        (y 6.18 to 1,634.34), and the ring's sides at x 10.66 and 2,450.10
        (y 13.18 to 1,627.34)
-     - 0.828 mV, 0.07%
+     - 0.893 mV, 0.07%
 
-The drop is static, at 1.20 V, with the 51.6 mW of r08's sign-off power (at
+The drop is static, at 1.20 V, with the 54.2 mW of r12's sign-off power (at
 typical, SRAMs included), and with ideal supplies at every one of the 34 pin
 shapes of each rail. The chip must therefore connect every shape of both rails.
 A horizontal TopMetal2 strap crosses all of them, so each strap of the chip's
 grid over the block should drop a TopVia2 at every crossing of its rail.
 
 The specification allows 3% of static drop on each rail, and the chip's drop to
-the pins adds to the block's. With r08's figures the chip may use up to 2.95%
-on ``VDD`` and 2.93% on ``VSS`` between its supply and the block's pins.
+the pins adds to the block's. With r12's figures the chip may use up to 2.93%
+on ``VDD`` and 2.92% on ``VSS`` between its supply and the block's pins.
 
 TopMetal2 belongs to the chip. Its straps and rings over the block must keep
 the kit's TM2.bR spacing: 5 um between TopMetal2 lines where one of them is
@@ -130,7 +130,7 @@ wider than 5 um and they run side by side for more than 50 um (inductor regions
 excepted). Our TopMetal2 check measures this rule on a GDS. It merges the
 TopMetal2 shapes, takes as wide whatever survives shrinking and regrowing by
 2.5 um, and reports every pair of edges closer than 5 um between a line and a
-wide part over a run longer than 50 um. On r08's GDS it finds no TopMetal2
+wide part over a run longer than 50 um. On r12's GDS it finds no TopMetal2
 shape at all, so the rule binds only the chip's straps. The chip can run the
 same check on its own GDS with ``make check-tm2-spacing FINAL_GDS=...``.
 
@@ -225,7 +225,7 @@ Test
 The block has full scan in eight chains, with no lock-up latches. Every flop is
 on a chain.
 
-.. list-table:: Scan chains, r08
+.. list-table:: Scan chains, r12
    :header-rows: 1
 
    * - Chain
@@ -266,7 +266,7 @@ on a chain.
      - 102
 
 The chains hold 6,761 flops in all, and the project's scan shift simulation
-passed through every chain on r08's netlist. A load of the longest chain takes
+passed through every chain on r12's netlist. A load of the longest chain takes
 952 edges, or 38.1 us at 40 ns.
 
 A test holds ``test_mode`` at 1 and both clocks at the 40 ns test clock. It
@@ -368,8 +368,8 @@ points need care:
 
 * TopMetal2 fill must be made after the chip's TopMetal2 straps over the block
   are drawn, so that it keeps its 3 um from them.
-* Fill adds coupling capacitance that r08's extraction did not see. r08's hold
-  margin was +0.034 ns at the fast corner, so the chip should time the block
+* Fill adds coupling capacitance that r12's extraction did not see. r12's hold
+  margin was +0.052 ns at the fast corner, so the chip should time the block
   again with its fill.
 
 Eight engines
@@ -412,7 +412,7 @@ cycles between sweeps, so one path into the frame writer at one pair per cycle
 can serve all eight engines without overlap. The latency limit of 8,000 cycles
 from a sweep's last sample to its last pair holds with ``bin_ready`` high. Each
 cycle of ``bin_ready`` low, and each pipeline stage that the chip adds on the
-sample or bin path, counts against the margin. r08's bench measured 7,764
+sample or bin path, counts against the margin. The bench measured 7,764
 cycles, which leaves 236.
 
 Views
@@ -442,11 +442,12 @@ The fast Liberty is built with the SRAM macro's fast model, which IHP gives at
 1.32 V and -55 C rather than -40 C. The Liberty models are written with ideal
 drive on the inputs.
 
-The views of r08 were written from its layout with the constraints of that run.
-Their slow and fast SPEF files are one extraction with the platform's rules,
-which hold a single corner, whereas sign-off scales its extraction by 1.12 and
-0.88 for the slow and fast corners. ``make views`` writes the views again from
-the present constraints.
+``make views`` writes the views from the final layout and the folder of the
+sign-off run that read it, and ``make views-readback`` reads each back. On r12
+every view passed; the SPEF files are sign-off's own. The slow Liberty model is
+optimistic by up to 0.30 ns (3.7% of the period) on the ``smp_*`` and
+``bin_ready`` checks, because its check arcs carry no derate: budget those
+ports with that margin (``runs/r12_signoff.rst``, ``runs/r10_views.rst``).
 
 Estimates
 ---------
@@ -454,7 +455,7 @@ Estimates
 These figures are estimates:
 
 * SRAM power, which rests on the macro's typical Liberty model only and has no
-  leakage figure. It is included in the 51.6 mW above.
+  leakage figure. It is included in the 54.2 mW above.
 * Static IR drop inside the SRAMs, since the macros enter the analysis through
   their abstract view and the drop reaches only their power pins.
 * Fast-corner timing of the SRAM paths, which rests on the -55 C model.

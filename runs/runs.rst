@@ -138,9 +138,9 @@ Overflow is from global routing, and area is the standard-cell area.
    * - r12, ``make signoff`` in r11's checkout at ``e43c315``, open nets routed again by the ECO
      - ``e43c315`` (pending list of ``8f6f581``)
      - GDS after three ECO rounds, whole sign-off run
-     - +0.081 (ECO's last round, sign-off's extraction)
+     - +0.081 (sign-off)
      - 0
-     - +0.052 (same)
+     - +0.052 (sign-off)
      - 0
-     - running
+     - pass (sign-off, with the extra rules); SIGNOFF PASS
      - 62% of the core

@@ -9,29 +9,23 @@ FFTs in place, and sends 1,024 log-magnitude bins (unsigned Q6.10) out two per
 cycle. Two sets of four two-port 512x32 SRAMs ping-pong between gridding and
 processing. Configuration is over AHB-Lite at 50 MHz.
 
-![Routed layout, run r10](runs/r10_routed.png)
+![Routed layout, run r12](runs/r12_routed.png)
 
-The block is **not signed off**. The RTL is frozen (see below), and the whole
-flow runs from the checkout with `make signoff`: synthesis, scan, the designed
-clock tree, routing, ECO rounds on the routed database against sign-off's own
-parasitics until a round finds nothing to repair, GDS, the `signoff` run and
-the project's checks.
+The layout of run r12 passed sign-off: **SIGNOFF PASS** (record in
+`runs/r12_signoff.rst`, `make signoff` at commit `e43c315` with the pending
+list of `8f6f581`, `runs/signoff.csv` from that run). The block is **not
+closed**: the project's own clock-tree check misses the `clk` insertion delay
+(2.852 ns against 2.7 ns), and r12 ran in the checkout of r11 rather than from
+an empty `build/`. Release 1.0 has not been cut.
 
-The last whole sign-off run, r10 (flow of commit `f5879aa`, ECO of
-`5855510`, record in `runs/r10_signoff.rst`), met setup and hold in both modes
-at every corner and passed parasitics, power, IR drop, gate simulation,
-equivalence, LVS and DRC with the kit's extra rules (density not checked). It
-failed `crossings` on `rst_n` in the shift mode, now listed as static there,
-and `electrical` on one pin at 300.9 fF against 300 fF, which the ECO now
-mends with a 9 fF margin. The table below holds r10's figures.
-
-r11 (`runs/r11_clean_signoff.rst`) was the first `make signoff` from a clean
-checkout to reach sign-off, at `bcb90d8`. Crossings, electrical and slack
-passed, and the clock tree's skew came within its target (0.501 ns), but its
-first ECO round had cut a clock trunk net, so parasitics, routing and LVS
-failed on that net; it was stopped in DRC. `e43c315` routes such nets again
-in the next ECO round, and r12, `make signoff` at that commit in r11's
-checkout, follows.
+The whole flow runs from the checkout with `make signoff`: synthesis, scan,
+the designed clock tree, routing, ECO rounds on the routed database against
+sign-off's own parasitics until a round finds nothing to repair, GDS, the
+`signoff` run and the project's checks. r11 was that command from an empty
+`build/` at `bcb90d8`; sign-off found a clock trunk net that its first ECO
+round had cut, and was stopped. `e43c315` makes each ECO round route again
+every net that sign-off's parasitics run finds open, and r12 ran the ECO stage
+again on r11's routed layout with it (record in `runs/r11_clean_signoff.rst`).
 
 ## Targets and results
 
@@ -40,24 +34,24 @@ on the RTL of commit `fe94236`, which has not changed since.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` | 8.0 ns, setup at 1.08 V 125 C with 5% OCV | met at sign-off, +0.109 ns worst (`func`, slow) | r10 |
-| Fabric clock `hclk` | 20.0 ns | met at sign-off | r10 |
-| Scan shift and capture | 40 ns | met at sign-off (`shift`, slow: +11.34 ns) | r10 |
-| Hold | fast corner, 50 ps uncertainty | met at sign-off, +0.037 ns worst in both modes | r10 |
-| Ports | budgets of the Interface note | met at sign-off in both modes | r10 |
-| Clock insertion | at most 2.7 ns | 2.846 ns (`clk`, missed), 0.839 ns (`hclk`), sign-off parasitics, slow | r10 |
-| Clock skew | within 0.6 ns | 0.763 ns (`clk`, missed), 0.083 ns (`hclk`) | r10 |
-| Clock-pin slew | 150 ps at typical | met at sign-off | r10 |
-| Slew, capacitance, fanout | Liberty's and the SDC's | one pin at 300.9 fF against 300 fF (`_211521_`, both modes, slow) | r10 |
-| Outline | 1.5:1 at 54% starting utilization | die 2,466.00 x 1,644.00 um, 54.0%; 62.1% after routing | r02, r10 |
-| Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | held by `make floorplan-check`; nothing on TopMetal2 (TM2.bR check) | r02, r10 |
-| Static IR drop | within 3% per rail | 0.06% on `VDD` (0.694 mV), 0.07% on `VSS` (0.894 mV), static, fed at the block's 34 TopMetal1 pin shapes of each rail | r10 |
-| Idle power | at most 15% of sustained | 8.50% (standard cells, routed, sign-off parasitics) | r10 |
-| Half-rate power | at most 65% of sustained | 54.64% | r10 |
-| Sustained power | (reported) | 37.49 mW standard cells and 16.92 mW SRAM (estimate, typical model); sign-off's figure 53.6 mW | r10 |
-| Gated flops | at least 90% | 99.38% | r10 |
-| Latency | at most 8,000 cycles | 7,764 cycles (`bench_latency_cycles`) | r02 |
-| Processing | at most 10,000 cycles | 7,761 cycles (`bench_process_cycles`) | r02 |
+| Core clock `clk` | 8.0 ns, setup at 1.08 V 125 C with 5% OCV | met at sign-off, +0.081 ns worst (`func`, slow) | r12 |
+| Fabric clock `hclk` | 20.0 ns | met at sign-off | r12 |
+| Scan shift and capture | 40 ns | met at sign-off (`shift`, slow: +13.09 ns) | r12 |
+| Hold | fast corner, 50 ps uncertainty | met at sign-off, +0.052 ns worst in both modes | r12 |
+| Ports | budgets of the Interface note | met at sign-off in both modes | r12 |
+| Clock insertion | at most 2.7 ns | 2.852 ns (`clk`, missed), 0.855 ns (`hclk`), sign-off parasitics, slow | r12 |
+| Clock skew | within 0.6 ns | 0.501 ns (`clk`), 0.103 ns (`hclk`) | r12 |
+| Clock-pin slew | 150 ps at typical | met at sign-off | r12 |
+| Slew, capacitance, fanout | Liberty's and the SDC's | met at sign-off; worst 290.5 fF of 300 fF | r12 |
+| Outline | 1.5:1 at 54% starting utilization | die 2,466.00 x 1,644.00 um, 54.0%; 62.3% after routing | r02, r12 |
+| Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | held by `make floorplan-check`; nothing on TopMetal2 (TM2.bR check) | r02, r12 |
+| Static IR drop | within 3% per rail | 0.061% on `VDD` (0.726 mV), 0.074% on `VSS` (0.893 mV), static, fed at the block's 34 TopMetal1 pin shapes of each rail | r12 |
+| Idle power | at most 15% of sustained | 8.95% (standard cells, routed, sign-off parasitics) | r12 |
+| Half-rate power | at most 65% of sustained | 54.86% | r12 |
+| Sustained power | (reported) | 38.12 mW standard cells and 16.92 mW SRAM (estimate, typical model); sign-off's figure 54.23 mW | r12 |
+| Gated flops | at least 90% | 99.38% | r12 |
+| Latency | at most 8,000 cycles | 7,764 cycles (`bench_latency_cycles`) | r02, r12 |
+| Processing | at most 10,000 cycles | 7,761 cycles (`bench_process_cycles`) | r02, r12 |
 | Cells | at most 64,000 planned | 60,553 logic cells (flat, `LANES` = 1) | r02 |
 
 ## What is closed and what is open
@@ -78,47 +72,52 @@ Closed:
 - The floorplan, power grid, scan chains, test-enable trees, the designed
   clock tree, routing, the ECO stage, GDS and the hand-off views with their
   read-back (`make views`, `make views-readback`).
-- On r10: lock, design, size, structure, bench, equivalence, coverage,
-  placement, parasitics, slack, corners, antenna, grid, constrained, clocks,
-  exceptions, sdc, macros, power, gate simulation, routing, mutants, IR drop,
-  RTL and LVS passed, and the ECO ended on a round with no miss in either mode.
+- Sign-off: r12 passed every group in both modes at three corners, DRC with
+  the kit's extra rules among them: SIGNOFF PASS. Its ECO ended on a round with
+  no miss and no open net.
 - The project's checks of the floorplan and core utilization, gated share,
   power ratio, TopMetal2 spacing, the four-state reset simulation and the scan
-  shift simulation passed on r10; each is seen to fail on a bad input
+  shift simulation passed on r12; each is seen to fail on a bad input
   (`make check-selftest`, and `make floorplan-check-bad`).
+- The `clk` skew: 0.501 ns at the slow corner (r12), within 0.6 ns, since the
+  tree's balance works on measured delays.
 
 Flat timing across levels and a shared IR-drop budget do not apply, because
 the block is one level with no hardened partition.
 
 Open:
-- One `make signoff` from a clean checkout that ends in SIGNOFF PASS. r09
-  was stopped after LVS, r10 ran from placement onward with two ECO rounds by
-  hand, and r11 found an open net that its ECO had made (fixed in
-  `e43c315`, not yet through a whole run).
-- The `clk` tree's insertion delay: 2.854 ns at the slow corner with
-  sign-off's parasitics on r11's base layout, against 2.7 ns. The latest
-  branch holds eight buffer levels of fanout 2 to 3 below two clock gates;
-  three changes to the tree were tried on r10's placement and none helped
-  (see r11's record). The skew is within target since r11 (0.501 ns).
+- The `clk` tree's insertion delay: 2.852 ns at the slow corner with
+  sign-off's parasitics (r12), against 2.7 ns, listed in `signoff/pending`.
+  The latest branch holds eight buffer levels of fanout 2 to 3 below two
+  clock gates; three changes to the tree were tried on r10's placement and
+  none helped (see r11's record, which also holds a lead: removing tree
+  levels that their parent can drive).
+- One `make signoff` from an empty `build/` that ends in SIGNOFF PASS with
+  every project check passing. r11 ran from an empty `build/` and found the
+  open net; r12, which passed, reran only the ECO stage onward in that
+  checkout.
+- Release 1.0: not cut, since the block is not closed and no run from an
+  empty `build/` at one commit has passed.
 - The flow's wire estimates are fitted to sign-off's extraction and corners.
   The base layout reaches sign-off with setup and hold met but a few slew and
-  capacitance misses before any ECO (r11: +0.098 ns, +0.051 ns, 4 slew and 10
+  capacitance misses before any ECO (r11, r12: +0.098 ns, +0.051 ns, 4 slew and 10
   capacitance misses), against -0.621 ns before the fit. The first ECO round
   repairs them; the flow alone does not yet reach sign-off clean.
-- The hand-off views and their read-back were built from r10's layout
-  (`runs/r10_views.rst`): every view passed, and the read-back failed as it
-  should on a SPEF with one resistor changed. Ten slow-corner port checks of
-  `smp_*` and `bin_ready` in the Liberty model read up to 0.29 ns (3.7% of the
-  period) more slack than the netlist, since the model's check arcs carry no
-  derate. They have not been built from a signed-off layout.
+- The hand-off views and their read-back, built from r12's layout: every
+  view passed. At the slow corner 32 port checks of `smp_*` and `bin_ready` in
+  the Liberty model read up to 0.30 ns (3.7% of the period) more slack than
+  the netlist, since the model's check arcs carry no derate; the integration
+  notes give the margin. The read-back failed as it should on a SPEF with one
+  resistor changed (r10's views).
 - Three mutants survive. Two change nothing that any input can reach (the
   clear address is already 0 when a clear begins; a pool select register is
   always loaded before it is read), and one is in the stride doubling of the
   dispersion lanes, which `LANES` = 1 never uses.
 - Sign-off's DRC did not check density, and the layout has no metal fill.
-  The kit's density deck on r10's GDS alone: every layer but GatPoly under
-  the whole-chip minimum (Metal2 17.1%), as on r08; the chip fills over the
-  block (`doc/integration.rst`).
+  The kit's density deck on r12's GDS alone: every layer but GatPoly under
+  the whole-chip minimum (Metal2 17.1%), and Metal1 to Metal5 under the
+  window minimum in places; the chip fills over the block
+  (`doc/integration.rst`).
 
 ## Tools
 
