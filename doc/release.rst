@@ -2,7 +2,10 @@ Release 1.0
 ===========
 
 Release 1.0 is the ``redwing_nufft`` hard macro for IHP SG13G2 with one
-dispersion lane (``LANES`` = 1), as the chip team receives it. Its RTL is the
+dispersion lane (``LANES`` = 1), as the chip team receives it. It has not been
+cut yet: its candidate is r12's layout, which passed sign-off and the release
+bars, but no ``make signoff`` from an empty ``build/`` has yet passed at one
+commit. Its RTL is the
 one that the specification declares frozen, and everything after the RTL is
 rebuilt by ``make`` from the checkout and the installed tools.
 
@@ -61,17 +64,15 @@ Known limitations
   clock, so the test does not screen for delay faults at 125 MHz.
 * SRAM power is an estimate. It rests on the macro's typical Liberty model
   only, which has no leakage figure, and it is part of the block's sign-off
-  power (51.6 mW at typical in r08).
+  power (54.2 mW at typical in r12).
 * Fast-corner timing of the SRAM paths rests on the macro's fast model at
   -55 C, since IHP gives none at -40 C.
 * Three mutants survive the bench. None of them changes anything that an input
   can reach with ``LANES`` = 1. The table lists them as r08 reported them.
-* The misses listed in ``signoff/pending`` stand until a whole sign-off run
-  clears them. After r08 they are the setup of the ``func`` mode at the slow
-  corner (from ``scan_en`` into the clock gates' test enables, which the
-  present constraints no longer time in ``func``), one buffer over its
-  capacitance limit on that fanout, and the ``clk`` skew over 0.6 ns. The
-  README gives their figures.
+* The misses listed in ``signoff/pending``. After r12 it is one: the ``clk``
+  insertion delay, 2.852 ns at the slow corner against 2.7 ns, which the
+  project's clock-tree check measures. Sign-off itself passed on r12. The
+  README gives the figures.
 
 .. list-table:: Surviving mutants, r08
    :header-rows: 1
@@ -93,15 +94,15 @@ What was not run
 ----------------
 
 * Density DRC of the block in a chip. Sign-off's DRC ran the kit's deck with
-  its extra rules, but did not check density. The kit's density deck was run
-  on the bare block of r08 only, for the integration notes, and without fill
-  the block is under the minimum density on most layers.
+  its extra rules in r12 (the release-bar run left the extra rules out, as
+  sign-off does for a release of over 10,000 cells), but did not check
+  density. The kit's density deck was run on the bare block of r12, for the
+  integration notes, and without fill the block is under the minimum density
+  on most layers.
 * Metal fill. The block ships without it, and the integration notes say how
   the chip fills over it.
 * Timing with fill. The extracted parasitics have no fill in them.
-* A whole sign-off run on the present constraints, which hold ``scan_en`` at 0
-  in ``func`` and time it as an input in ``shift``. r08 ran with the
-  constraints from before that change.
 * Silicon. No part of the block has been made or measured.
-* ``make signoff`` from a clean checkout as one command. r07 and r08 ran its
-  steps one by one, as their records say.
+* ``make signoff`` from an empty ``build/`` that passes, at the release commit.
+  r11 ran from an empty ``build/`` and found an open net made by its ECO; r12,
+  which passed, reran the ECO stage onward in r11's checkout after the fix.

@@ -202,3 +202,18 @@ slow corner 32 port checks of ``smp_*`` and ``bin_ready`` read 3.1% to 3.7% of
 the period (up to 0.297 ns) more slack in the model than in the netlist, for
 the cause given in ``runs/r10_views.rst``: the model's check arcs carry no
 derate. None at the fast corner.
+
+Release bars
+------------
+
+``signoff run signoff/redwing_nufft.toml --release -j 13 --out
+build/signoff/release`` in the same checkout at ``00ab64b`` (this record's
+figures and ``runs/signoff.csv`` committed), on r12's layout::
+
+    PASS  drc          3 of 3 items passed, 639 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS redwing_nufft: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Release 1.0 was not cut on it: r12 is not a ``make signoff`` from an empty
+``build/`` at the release commit, and the clock insertion is still missed.

@@ -16,7 +16,9 @@ The layout of run r12 passed sign-off: **SIGNOFF PASS** (record in
 list of `8f6f581`, `runs/signoff.csv` from that run). The block is **not
 closed**: the project's own clock-tree check misses the `clk` insertion delay
 (2.852 ns against 2.7 ns), and r12 ran in the checkout of r11 rather than from
-an empty `build/`. Release 1.0 has not been cut.
+an empty `build/`. The release bars (`signoff run --release`) also passed on
+r12's layout at `00ab64b`, but release 1.0 has not been cut, for those two
+reasons.
 
 The whole flow runs from the checkout with `make signoff`: synthesis, scan,
 the designed clock tree, routing, ECO rounds on the routed database against
