@@ -2,8 +2,9 @@
 # Sinks close to the clock pin arrive over a nanosecond before the east column. Each root of register, macro or
 # gated sinks whose earliest sink leads the latest sink of the clock by more than balance_window gets delay cells
 # ahead of it, so that every register and macro of the core clock lies within the window. Latencies are late
-# arrivals at the slow corner. The window is half the skew target less the spread that sign-off adds: in r10,
-# sign-off's extraction read the tree 0.16 ns wider than this estimate did (0.763 ns against 0.604 ns).
+# arrivals at the slow corner. The window leaves room under the 0.6 ns skew target for the spread that sign-off
+# adds: in r10, sign-off's extraction read the tree 0.16 ns wider than this estimate did (0.763 ns against
+# 0.604 ns), and 0.3 ns keeps a further 0.14 ns for the delay cells' own variation.
 set balance_window 0.3
 
 # The root of a sink is the first clock gate above it, or the first buffer of a tap's tree, which the tree
