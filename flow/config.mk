@@ -61,7 +61,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # CLOCK TREE
 # clock_tree.tcl builds the trunk and the region taps, and sets CTS_ARGS to the tap and gate nets that the tree
-# builder spans. post_cts.tcl delays the early sinks before the SDC is read again and timing is repaired.
+# builder spans. post_cts.tcl removes tree levels and delays the early sinks before the SDC is read again and
+# timing is repaired.
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

@@ -1,84 +1,161 @@
-# TREE BALANCE
-# Sinks close to the clock pin arrive over a nanosecond before the east column. Each root of register, macro or
-# gated sinks whose earliest sink leads the latest sink of the clock by more than balance_window gets delay cells
-# ahead of it, so that every register and macro of the core clock lies within the window. Latencies are late
-# arrivals at the slow corner. The window leaves room under the 0.6 ns skew target for the spread that sign-off
-# adds: in r10, sign-off's extraction read the tree 0.16 ns wider than this estimate did (0.763 ns against
-# 0.604 ns), and 0.3 ns keeps a further 0.14 ns for the delay cells' own variation.
-set balance_window 0.3
+# TREE DEPTH
+# The tree builder splits a net in two at every level, so the latest sinks sat below eight buffers of fanout 2
+# or 3. A tree buffer is removed when its driver, another tree buffer, a wire repeater or a tap, can take its
+# loads within the fanout limit of 8.
+set block [ord::get_db_block]
 
-# The root of a sink is the first clock gate above it, or the first buffer of a tap's tree, which the tree
-# builder names after the tap. Delay goes in at the root's input.
-proc balance_root {iterm} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set driver ""
-    foreach other [[$iterm getNet] getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set iterm [$driver findITerm [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
-    if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1" || [string match *_tap_* [$driver getName]]} {
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
       return $iterm
     }
   }
   return ""
 }
 
-# A root's delay cells go in over up to three passes, each on the arrivals that the passes before left: the cells'
-# delays depend on their load and input slew, and in r10 the nominal steps (0.65, 0.3 and 0.1 ns) were 10 to 25%
-# over what the cells gave, so the earliest sinks stayed 0.2 ns short of the window. The steps are the delays
-# that r10's tree estimate read for each cell at the slow corner.
-proc clock_arrivals {} {
-  sta::worst_slack_cmd max
-  set earliest [dict create]
-  set latest 0.0
-  foreach pin [sta::all_registers -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    if {$path eq "NULL" || ![regexp {^\S+ \S+ \S+ clk } [$path tag]]} {
-      continue
-    }
-    set arrival [expr {[$path arrival] * 1e9}]
-    set latest [expr {max($latest, $arrival)}]
-    set root [balance_root $iterm]
-    if {$root ne ""} {
-      dict set earliest $root [expr {[dict exists $earliest $root] ? min([dict get $earliest $root], $arrival) : $arrival}]
-    }
-  }
-  return [list $latest $earliest]
+proc net_driver {net} {
+  set iterm [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  return [expr {$iterm eq "" ? "" : [$iterm getInst]}]
 }
 
-set steps {sg13g2_dlygate4sd3_1 0.58 sg13g2_dlygate4sd1_1 0.22 sg13g2_buf_2 0.11}
-set delay_cells 0
-for {set pass 1} {$pass <= 3} {incr pass} {
-  lassign [clock_arrivals] latest earliest
-  set added 0
-  dict for {root arrival} $earliest {
-    set lead [expr {$latest - $balance_window - $arrival}]
-    if {$lead <= 0.0} {
+proc load_count {net} {
+  return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+}
+
+set removed 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set removed_in_pass 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
       continue
     }
-    set pin [sta::find_pin [string map {\\ {}} "[[$root getInst] getName]/[[$root getMTerm] getName]"]]
-    foreach {cell step} $steps {
-      set threshold [expr {$cell eq [lindex $steps end-1] ? $step / 2.0 : $step * 0.9}]
-      while {$lead > $threshold} {
-        insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name clock_delay
-        set lead [expr {$lead - $step}]
-        incr added
+    set input [$inst findITerm A]
+    set input_net [$input getNet]
+    set output_net [[output_iterm $inst] getNet]
+    if {$input_net eq "NULL" || $output_net eq "NULL"} {
+      continue
+    }
+    set driver [net_driver $input_net]
+    if {$driver eq "" || ![regexp {^clkbuf_|^wire|_tap_} [$driver getName]]} {
+      continue
+    }
+    if {[load_count $input_net] - 1 + [load_count $output_net] > 8} {
+      continue
+    }
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input_net
       }
     }
+    $input disconnect
+    [output_iterm $inst] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    incr removed_in_pass
   }
-  incr delay_cells $added
-  puts "tree balance pass $pass: latest clk sink [format %.3f $latest] ns, $added delay cells"
-  if {$added == 0} {
+  incr removed $removed_in_pass
+  if {$removed_in_pass == 0} {
     break
   }
 }
-puts "tree balance: latest clk sink [format %.3f $latest] ns, $delay_cells delay cells"
+puts "tree depth: $removed tree buffers removed"
+estimate_parasitics -placement
+
+# TREE BALANCE
+# Every sink of the core clock must arrive within balance_window of the latest sink, which is taken once, before
+# any delay goes in. A node of the tree gets delay cells at its input when all its sinks are early enough to
+# take them and stay 60 ps short of the latest; otherwise its children are balanced one by one, down to single
+# sinks. Latencies are late arrivals at the slow corner. The window leaves room under the 0.6 ns skew target for
+# the spread that sign-off adds: with a window of 0.3 ns, sign-off's extraction of the routed tree read 0.569 ns
+# where this estimate had read 0.339 ns (r14).
+set balance_window 0.25
+
+# The cells' delays depend on their load and input slew, and in r10 the nominal steps were 10 to 25% over what
+# the cells gave, so the steps below are those that r10's estimate read at the slow corner. Each pass works on
+# the arrivals that the passes before left, and the first two stop short by a margin, because a sink that ends
+# up late cannot be made earlier again.
+set ::delay_steps {sg13g2_dlygate4sd3_1 0.58 sg13g2_dlygate4sd1_1 0.22 sg13g2_buf_2 0.11}
+set ::delay_cells 0
+
+proc clock_input {inst} {
+  set iterm [$inst findITerm CLK]
+  return [expr {$iterm eq "NULL" ? [$inst findITerm A] : $iterm}]
+}
+
+proc add_delay {iterm lead} {
+  set pin [sta::find_pin [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+  foreach {cell step} $::delay_steps {
+    set threshold [expr {$cell eq [lindex $::delay_steps end-1] ? $step / 2.0 : $step * 0.9}]
+    while {$lead > $threshold} {
+      insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name clock_delay
+      set lead [expr {$lead - $step}]
+      incr ::delay_cells
+    }
+  }
+}
+
+proc clock_arrivals {} {
+  sta::worst_slack_cmd max
+  set arrivals [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path ne "NULL" && [regexp {^\S+ \S+ \S+ clk } [$path tag]]} {
+      dict set arrivals [sta::sta_to_db_pin $pin] [expr {[$path arrival] * 1e9}]
+    }
+  }
+  return $arrivals
+}
+
+set latest [tcl::mathfunc::max {*}[dict values [clock_arrivals]]]
+set target [expr {$latest - $balance_window}]
+set pass 0
+foreach margin {0.12 0.05 0.0 0.0} {
+  incr pass
+  set arrivals [clock_arrivals]
+  set earliest_node [dict create]
+  set latest_node [dict create]
+  set children [dict create]
+  set roots [dict create]
+  dict for {iterm arrival} $arrivals {
+    set child $iterm
+    set net [$iterm getNet]
+    while {[set inst [net_driver $net]] ne ""} {
+      dict set earliest_node $inst [expr {[dict exists $earliest_node $inst] ? min([dict get $earliest_node $inst], $arrival) : $arrival}]
+      dict set latest_node $inst [expr {[dict exists $latest_node $inst] ? max([dict get $latest_node $inst], $arrival) : $arrival}]
+      dict lappend children $inst $child
+      set child $inst
+      set input [clock_input $inst]
+      if {$input eq "NULL" || [set net [$input getNet]] eq "NULL"} {
+        break
+      }
+    }
+    dict set roots $child 1
+  }
+
+  set before $::delay_cells
+  set nodes [dict keys $roots]
+  while {[llength $nodes] > 0} {
+    set nodes [lassign $nodes node]
+    if {[dict exists $arrivals $node]} {
+      set arrival [dict get $arrivals $node]
+      add_delay $node [expr {min($target - $arrival - $margin, $latest - $arrival - 0.06)}]
+      continue
+    }
+    set lead [expr {$target - [dict get $earliest_node $node]}]
+    if {$lead <= 0.055} {
+      continue
+    }
+    if {$lead <= $latest - [dict get $latest_node $node] - 0.06} {
+      add_delay [clock_input $node] [expr {$lead - $margin}]
+    } else {
+      lappend nodes {*}[lsort -unique [dict get $children $node]]
+    }
+  }
+  set values [dict values [clock_arrivals]]
+  puts [format "tree balance pass %d: %d delay cells, clk sinks from %.3f to %.3f ns" $pass \
+    [expr {$::delay_cells - $before}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
 global_connect
 
 # PORT BUDGETS FROM THE BUILT TREE

@@ -144,3 +144,12 @@ Overflow is from global routing, and area is the standard-cell area.
      - 0
      - pass (sign-off, with the extra rules); SIGNOFF PASS
      - 62% of the core
+   * - r14, tree levels removed, top-down balance (tree stage on r13's placement, two variants routed)
+     - ``flow/post_cts.tcl`` as committed with its record
+     - routed, sign-off's parasitics only; clock-tree check passed (2.577 ns, 0.518 ns)
+     - +0.38 (flow's final report)
+     - 0
+     - not read
+     - 0
+     - 0 router violations
+     - not read

@@ -29,6 +29,15 @@ round had cut, and was stopped. `e43c315` makes each ECO round route again
 every net that sign-off's parasitics run finds open, and r12 ran the ECO stage
 again on r11's routed layout with it (record in `runs/r11_clean_signoff.rst`).
 
+The flow at this commit changes the `clk` tree after the tree builder: it
+removes tree levels whose parent can drive their loads, and balances the
+early sinks top-down on a 0.25 ns window (r14, `runs/r14_tree_depth.rst`).
+On r13's placement, routed and extracted by sign-off, the project's
+clock-tree check passed with 2.577 ns of insertion delay and 0.518 ns of
+skew. That is not yet a sign-off run: r15, `make signoff` from an empty
+`build/` at this commit, is the judge, and the `clock_tree` row has left
+`signoff/pending` on the strength of r14 alone.
+
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`),
