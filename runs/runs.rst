@@ -144,6 +144,15 @@ Overflow is from global routing, and area is the standard-cell area.
      - 0
      - pass (sign-off, with the extra rules); SIGNOFF PASS
      - 62% of the core
+   * - r13, ``make signoff`` from an empty ``build/``, flow of r12
+     - ``0b4ea28``
+     - GDS after three ECO rounds, whole sign-off run; clock-tree check missed (2.852 ns)
+     - +0.081 (sign-off)
+     - 0
+     - +0.052 (sign-off)
+     - 0
+     - pass (sign-off, with the extra rules); SIGNOFF PASS
+     - 62% of the core
    * - r14, tree levels removed, top-down balance (tree stage on r13's placement, two variants routed)
      - ``flow/post_cts.tcl`` as committed with its record
      - routed, sign-off's parasitics only; clock-tree check passed (2.577 ns, 0.518 ns)

@@ -9,34 +9,31 @@ FFTs in place, and sends 1,024 log-magnitude bins (unsigned Q6.10) out two per
 cycle. Two sets of four two-port 512x32 SRAMs ping-pong between gridding and
 processing. Configuration is over AHB-Lite at 50 MHz.
 
-![Routed layout, run r12](runs/r12_routed.png)
+![Routed layout, runs r12 and r13](runs/r12_routed.png)
 
-The layout of run r12 passed sign-off: **SIGNOFF PASS** (record in
-`runs/r12_signoff.rst`, `make signoff` at commit `e43c315` with the pending
-list of `8f6f581`, `runs/signoff.csv` from that run). The block is **not
-closed**: the project's own clock-tree check misses the `clk` insertion delay
-(2.852 ns against 2.7 ns), and r12 ran in the checkout of r11 rather than from
-an empty `build/`. The release bars (`signoff run --release`) also passed on
-r12's layout at `00ab64b`, but release 1.0 has not been cut, for those two
-reasons.
+`make signoff` from an empty `build/` at commit `0b4ea28` (run r13, record
+in `runs/r13_clean_run.rst`) gave **SIGNOFF PASS**, and `signoff run
+--release` passed on its layout. r13 rebuilt r12's layout byte for byte, and
+`runs/signoff.csv` is that run's record. The block is **not closed** at
+`0b4ea28`: the project's clock-tree check misses the `clk` insertion delay
+(2.852 ns against the specification's 2.7 ns).
 
 The whole flow runs from the checkout with `make signoff`: synthesis, scan,
 the designed clock tree, routing, ECO rounds on the routed database against
 sign-off's own parasitics until a round finds nothing to repair, GDS, the
-`signoff` run and the project's checks. r11 was that command from an empty
-`build/` at `bcb90d8`; sign-off found a clock trunk net that its first ECO
-round had cut, and was stopped. `e43c315` makes each ECO round route again
-every net that sign-off's parasitics run finds open, and r12 ran the ECO stage
-again on r11's routed layout with it (record in `runs/r11_clean_signoff.rst`).
+`signoff` run and the project's checks. Each ECO round also routes again
+every net that sign-off's parasitics run finds open (r11 and r12, records in
+`runs/`).
 
-The flow at this commit changes the `clk` tree after the tree builder: it
-removes tree levels whose parent can drive their loads, and balances the
-early sinks top-down on a 0.25 ns window (r14, `runs/r14_tree_depth.rst`).
-On r13's placement, routed and extracted by sign-off, the project's
-clock-tree check passed with 2.577 ns of insertion delay and 0.518 ns of
-skew. That is not yet a sign-off run: r15, `make signoff` from an empty
-`build/` at this commit, is the judge, and the `clock_tree` row has left
-`signoff/pending` on the strength of r14 alone.
+The flow from commit `8416c9b` on changes the `clk` tree after the tree
+builder: it removes tree levels whose parent can drive their loads, and
+balances the early sinks top-down on a 0.25 ns window (r14,
+`runs/r14_tree_depth.rst`). On r13's placement, routed and extracted by
+sign-off, the project's clock-tree check passed with 2.577 ns of insertion
+delay and 0.518 ns of skew. That is not a sign-off run: r15, `make signoff`
+from an empty `build/` at `8416c9b`, is the judge, and the `clock_tree` row
+left `signoff/pending` with that commit on the strength of r14 alone.
+Release 1.0 has not been cut.
 
 ## Targets and results
 
@@ -45,24 +42,24 @@ on the RTL of commit `fe94236`, which has not changed since.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` | 8.0 ns, setup at 1.08 V 125 C with 5% OCV | met at sign-off, +0.081 ns worst (`func`, slow) | r12 |
-| Fabric clock `hclk` | 20.0 ns | met at sign-off | r12 |
-| Scan shift and capture | 40 ns | met at sign-off (`shift`, slow: +13.09 ns) | r12 |
-| Hold | fast corner, 50 ps uncertainty | met at sign-off, +0.052 ns worst in both modes | r12 |
-| Ports | budgets of the Interface note | met at sign-off in both modes | r12 |
-| Clock insertion | at most 2.7 ns | 2.852 ns (`clk`, missed), 0.855 ns (`hclk`), sign-off parasitics, slow | r12 |
-| Clock skew | within 0.6 ns | 0.501 ns (`clk`), 0.103 ns (`hclk`) | r12 |
-| Clock-pin slew | 150 ps at typical | met at sign-off | r12 |
-| Slew, capacitance, fanout | Liberty's and the SDC's | met at sign-off; worst 290.5 fF of 300 fF | r12 |
-| Outline | 1.5:1 at 54% starting utilization | die 2,466.00 x 1,644.00 um, 54.0%; 62.3% after routing | r02, r12 |
-| Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | held by `make floorplan-check`; nothing on TopMetal2 (TM2.bR check) | r02, r12 |
-| Static IR drop | within 3% per rail | 0.061% on `VDD` (0.726 mV), 0.074% on `VSS` (0.893 mV), static, fed at the block's 34 TopMetal1 pin shapes of each rail | r12 |
-| Idle power | at most 15% of sustained | 8.95% (standard cells, routed, sign-off parasitics) | r12 |
-| Half-rate power | at most 65% of sustained | 54.86% | r12 |
-| Sustained power | (reported) | 38.12 mW standard cells and 16.92 mW SRAM (estimate, typical model); sign-off's figure 54.23 mW | r12 |
-| Gated flops | at least 90% | 99.38% | r12 |
-| Latency | at most 8,000 cycles | 7,764 cycles (`bench_latency_cycles`) | r02, r12 |
-| Processing | at most 10,000 cycles | 7,761 cycles (`bench_process_cycles`) | r02, r12 |
+| Core clock `clk` | 8.0 ns, setup at 1.08 V 125 C with 5% OCV | met at sign-off, +0.081 ns worst (`func`, slow) | r12, r13 |
+| Fabric clock `hclk` | 20.0 ns | met at sign-off | r12, r13 |
+| Scan shift and capture | 40 ns | met at sign-off (`shift`, slow: +13.09 ns) | r12, r13 |
+| Hold | fast corner, 50 ps uncertainty | met at sign-off, +0.052 ns worst in both modes | r12, r13 |
+| Ports | budgets of the Interface note | met at sign-off in both modes | r12, r13 |
+| Clock insertion | at most 2.7 ns | 2.852 ns (`clk`, missed), 0.855 ns (`hclk`), sign-off parasitics, slow | r12, r13 |
+| Clock skew | within 0.6 ns | 0.501 ns (`clk`), 0.103 ns (`hclk`) | r12, r13 |
+| Clock-pin slew | 150 ps at typical | met at sign-off | r12, r13 |
+| Slew, capacitance, fanout | Liberty's and the SDC's | met at sign-off; worst 290.5 fF of 300 fF | r12, r13 |
+| Outline | 1.5:1 at 54% starting utilization | die 2,466.00 x 1,644.00 um, 54.0%; 62.3% after routing | r02, r13 |
+| Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | held by `make floorplan-check`; nothing on TopMetal2 (TM2.bR check) | r02, r13 |
+| Static IR drop | within 3% per rail | 0.061% on `VDD` (0.726 mV), 0.074% on `VSS` (0.893 mV), static, fed at the block's 34 TopMetal1 pin shapes of each rail | r12, r13 |
+| Idle power | at most 15% of sustained | 8.95% (standard cells, routed, sign-off parasitics) | r12, r13 |
+| Half-rate power | at most 65% of sustained | 54.86% | r12, r13 |
+| Sustained power | (reported) | 38.12 mW standard cells and 16.92 mW SRAM (estimate, typical model); sign-off's figure 54.23 mW | r12, r13 |
+| Gated flops | at least 90% | 99.38% | r12, r13 |
+| Latency | at most 8,000 cycles | 7,764 cycles (`bench_latency_cycles`) | r02, r13 |
+| Processing | at most 10,000 cycles | 7,761 cycles (`bench_process_cycles`) | r02, r13 |
 | Cells | at most 64,000 planned | 60,553 logic cells (flat, `LANES` = 1) | r02 |
 
 ## What is closed and what is open
@@ -83,39 +80,39 @@ Closed:
 - The floorplan, power grid, scan chains, test-enable trees, the designed
   clock tree, routing, the ECO stage, GDS and the hand-off views with their
   read-back (`make views`, `make views-readback`).
-- Sign-off: r12 passed every group in both modes at three corners, DRC with
-  the kit's extra rules among them: SIGNOFF PASS. Its ECO ended on a round with
-  no miss and no open net.
+- Sign-off from an empty `build/`: r13 (`make signoff` at `0b4ea28`) passed
+  every group in both modes at three corners, DRC with the kit's extra rules
+  among them: SIGNOFF PASS. Its ECO ended on a round with no miss and no open
+  net.
 - The project's checks of the floorplan and core utilization, gated share,
   power ratio, TopMetal2 spacing, the four-state reset simulation and the scan
-  shift simulation passed on r12; each is seen to fail on a bad input
+  shift simulation passed on r12 and r13; each is seen to fail on a bad input
   (`make check-selftest`, and `make floorplan-check-bad`).
-- The `clk` skew: 0.501 ns at the slow corner (r12), within 0.6 ns, since the
-  tree's balance works on measured delays.
+- The `clk` skew: 0.501 ns at the slow corner (r12, r13), within 0.6 ns,
+  since the tree's balance works on measured delays.
 
 Flat timing across levels and a shared IR-drop budget do not apply, because
 the block is one level with no hardened partition.
 
 Open:
 - The `clk` tree's insertion delay: 2.852 ns at the slow corner with
-  sign-off's parasitics (r12), against 2.7 ns, listed in `signoff/pending`.
-  The latest branch holds eight buffer levels of fanout 2 to 3 below two
-  clock gates; three changes to the tree were tried on r10's placement and
-  none helped (see r11's record, which also holds a lead: removing tree
-  levels that their parent can drive).
+  sign-off's parasitics (r12, r13), against 2.7 ns. The latest branch held
+  eight buffer levels of fanout 2 to 3 below two clock gates. Three changes
+  to the tree were tried on r10's placement and none helped (r11's record).
+  The fourth, at `8416c9b`, removes the levels that their parent can drive
+  and passed the check on routed trees (r14), but no whole run has yet shown
+  it.
 - One `make signoff` from an empty `build/` that ends in SIGNOFF PASS with
-  every project check passing. r11 ran from an empty `build/` and found the
-  open net; r12, which passed, reran only the ECO stage onward in that
-  checkout.
-- Release 1.0: not cut, since the block is not closed and no run from an
-  empty `build/` at one commit has passed.
+  every project check passing. r13 passed sign-off and failed only the
+  clock-tree check.
+- Release 1.0: not cut.
 - The flow's wire estimates are fitted to sign-off's extraction and corners.
   The base layout reaches sign-off with setup and hold met but a few slew and
   capacitance misses before any ECO (r11, r12: +0.098 ns, +0.051 ns, 4 slew and 10
   capacitance misses), against -0.621 ns before the fit. The first ECO round
   repairs them; the flow alone does not yet reach sign-off clean.
-- The hand-off views and their read-back, built from r12's layout: every
-  view passed. At the slow corner 32 port checks of `smp_*` and `bin_ready` in
+- The hand-off views and their read-back, built from r12's layout and again
+  from r13's: every view passed. At the slow corner 32 port checks of `smp_*` and `bin_ready` in
   the Liberty model read up to 0.30 ns (3.7% of the period) more slack than
   the netlist, since the model's check arcs carry no derate; the integration
   notes give the margin. The read-back failed as it should on a SPEF with one
