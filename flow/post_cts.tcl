@@ -1,7 +1,8 @@
 # TREE DEPTH
 # The tree builder splits a net in two at every level, so the latest sinks sat below eight buffers of fanout 2
 # or 3. A tree buffer is removed when its driver, another tree buffer, a wire repeater or a tap, can take its
-# loads within the fanout limit of 8.
+# loads within the fanout limit of 8. Buffers that drive an SRAM clock pin stay: without them the SRAM pins
+# slewed at 0.26 ns at typical, and the ECO's clock-pin buffers then delayed the SRAMs into setup misses (r15).
 set block [ord::get_db_block]
 
 proc output_iterm {inst} {
@@ -40,6 +41,11 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       continue
     }
     if {[load_count $input_net] - 1 + [load_count $output_net] > 8} {
+      continue
+    }
+    set macro_loads [lmap iterm [concat [$input_net getITerms] [$output_net getITerms]] \
+      {expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}}]
+    if {[llength $macro_loads] > 0} {
       continue
     }
     foreach iterm [$output_net getITerms] {

@@ -4,10 +4,10 @@ r14: a shallower clk tree
 The tree stage alone, run again on the placed database that r10, r11 and r13
 share (``3_place.odb``, the same checksum in all three), with changes to
 ``flow/post_cts.tcl``. Each variant ran ``do-4_1_cts`` at four threads in a
-work folder of its own. Two of them were then routed to ``6_final.odb``,
+work folder of its own. Three of them were then routed to ``6_final.odb``,
 extracted by sign-off (``signoff run signoff/redwing_nufft.toml --only
 parasitics``), and measured by the project's clock-tree check with the
-``func`` and ``shift`` SDC files. Neither went through the ECO or a whole
+``func`` and ``shift`` SDC files. None went through the ECO or a whole
 sign-off run.
 
 Cause
@@ -46,6 +46,7 @@ Fix
   children are balanced one by one, down to single flops. The first two of
   four passes stop 120 and 50 ps short, since a sink that ends up late cannot
   be made earlier again.
+* Buffers in front of SRAM clock pins stay (added after r15, see below).
 * The window is 0.25 ns. At 0.3 ns, sign-off's extraction of the routed tree
   read the spread 0.23 ns wider than the estimate (0.569 against 0.339 ns),
   which left 31 ps to the 0.6 ns skew target.
@@ -84,7 +85,7 @@ sign-off's SPEF files.
      - 2.564 ns
      - 0.569 ns
      - 0.737 and 0.193 ns
-   * - Levels removed, window 0.25 ns (adopted)
+   * - Levels removed, window 0.25 ns
      - 2.092 to 2.381 ns
      - 824
      - 2,111
@@ -92,24 +93,58 @@ sign-off's SPEF files.
      - 2.577 ns
      - 0.518 ns
      - 0.738 and 0.190 ns
+   * - As above, SRAM buffers kept (adopted, after r15)
+     - 2.092 to 2.381 ns
+     - 824
+     - 1,585
+     - +0.20 ns
+     - 2.579 ns
+     - 0.523 ns
+     - 0.739 and 0.190 ns
 
-Both routed layouts had no detailed-routing violation. With the adopted tree
-the check printed::
+The three routed layouts had no detailed-routing violation. With the adopted
+tree the check printed::
 
-    FIGURE clock_insertion_max_ns_clk 2.577
-    FIGURE clock_skew_ns_clk 0.518
+    FIGURE clock_insertion_max_ns_clk 2.579
+    FIGURE clock_skew_ns_clk 0.523
     CHECK PASS clock_tree
 
-The latest ``clk`` sink is now ``u_reg_file.g_cal_active[1].values[143]`` and
-the earliest an SRAM clock pin (``u_bank_s1_b1.u_macro/B_CLK``, 2.058 ns). The
-balance measures only register clock pins, so the SRAMs follow their taps.
+The latest ``clk`` sink is now ``u_processor.u_output.x_part[21]`` and the
+earliest ``u_bank_s0_b0.read_pending`` (2.056 ns).
+
+SRAM clock pins
+---------------
+
+The second variant also removed the tree buffers in front of the SRAM clock
+pins, so one buffer drove several SRAMs. Sign-off's clocks check counts only
+the register clock pins, and the ECO's clock-pin check found the SRAM pins
+slow, which stopped r15 (``r15_tree_depth_run.rst``). The tree-depth step now
+keeps a buffer whose own net or whose driver's net reaches an SRAM clock pin
+(705 buffers removed instead of 713). With sign-off's typical SPEF of each
+routed layout, the clock-pin slews at typical over the ECO's 130 ps trigger
+were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage
+     - Pins over 130 ps
+     - Worst
+   * - Levels removed, window 0.25 ns
+     - 18, the 16 SRAM clock pins and two flops beside them
+     - 0.272 ns (``u_bank_s1_b3.u_macro/B_CLK``)
+   * - SRAM buffers kept
+     - 1
+     - 0.1304 ns (``u_bank_s1_b0.read_pending``)
+
+The one flop over 130 ps is within the 150 ps limit, and the ECO will buffer
+it.
 
 .. image:: r14_routed.png
 
 Not run
 -------
 
-The ECO rounds, GDS, and every other sign-off check on these layouts. The
-removed levels cost about 500 more hold buffers than r12's tree, which the
-routed layouts carried with no violation. r15 runs the whole ``make signoff``
-with this tree.
+The ECO rounds, GDS, and every other sign-off check on these layouts. r15
+ran the whole ``make signoff`` with the second variant and was stopped in the
+ECO. The adopted tree has had no whole run yet.

@@ -155,10 +155,19 @@ Overflow is from global routing, and area is the standard-cell area.
      - 62% of the core
    * - r14, tree levels removed, top-down balance (tree stage on r13's placement, two variants routed)
      - ``flow/post_cts.tcl`` as committed with its record
-     - routed, sign-off's parasitics only; clock-tree check passed (2.577 ns, 0.518 ns)
-     - +0.38 (flow's final report)
+     - routed, sign-off's parasitics only; clock-tree check passed (2.579 ns, 0.523 ns with the SRAM buffers kept)
+     - +0.20 (flow's final report, SRAM buffers kept)
      - 0
      - not read
      - 0
      - 0 router violations
+     - not read
+   * - r15, ``make signoff`` from an empty ``build/`` with the shallower tree
+     - ``8416c9b``
+     - stopped in ECO round 2 (SRAM clock-pin slew buffers made the SRAM clocks later each round)
+     - -0.205 (ECO round 2 after repair, wire load on new nets); +0.231 on the routed base layout (sign-off's extraction)
+     - -8.40 (same)
+     - +0.031 (same)
+     - 0
+     - not run
      - not read
