@@ -9,7 +9,10 @@ behind the budgets are in the specification.
 
 Measured figures below come from the runs that each table's title names: r08
 (after two ECO rounds) and r12 (after three ECO rounds). r12's layout has the
-same outline, pins and supply pin shapes as r08's. Each topic has one table,
+same outline, pins and supply pin shapes as r08's. Release 1.0 is r13's
+layout, which a ``make signoff`` from an empty ``build/`` rebuilt identical to
+r12's database, so the r12 figures are release 1.0's. r13's hand-off views
+passed their read-back as r12's did. Each topic has one table,
 so that a later run replaces a table as a whole.
 
 Outline and abstract
@@ -444,7 +447,9 @@ drive on the inputs.
 
 ``make views`` writes the views from the final layout and the folder of the
 sign-off run that read it, and ``make views-readback`` reads each back. On r12
-every view passed; the SPEF files are sign-off's own. The slow Liberty model is
+and on r13 (release 1.0) every view passed; the SPEF files are sign-off's own.
+Each Liberty model is written in a session that holds only its own corner, so
+that neither takes the other corner's delays. The slow Liberty model is
 optimistic by up to 0.30 ns (3.7% of the period) on the ``smp_*`` and
 ``bin_ready`` checks, because its check arcs carry no derate: budget those
 ports with that margin (``runs/r12_signoff.rst``, ``runs/r10_views.rst``).

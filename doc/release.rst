@@ -2,12 +2,18 @@ Release 1.0
 ===========
 
 Release 1.0 is the ``redwing_nufft`` hard macro for IHP SG13G2 with one
-dispersion lane (``LANES`` = 1), as the chip team receives it. It has not been
-cut yet: its candidate is r12's layout, which passed sign-off and the release
-bars, but no ``make signoff`` from an empty ``build/`` has yet passed at one
-commit. Its RTL is the
-one that the specification declares frozen, and everything after the RTL is
-rebuilt by ``make`` from the checkout and the installed tools.
+dispersion lane (``LANES`` = 1), as the chip team receives it. It is commit
+``0b4ea28`` (tag ``v1.0``), whose layout r13 built with one ``make signoff``
+from an empty ``build/``. Its RTL is the one that the specification declares
+frozen, and everything after the RTL is rebuilt by ``make`` from the checkout
+and the installed tools.
+
+Release 1.0 is not signed off in full. Sign-off passed, but the ``clk``
+insertion delay misses the specification's 2.7 ns, and the miss is listed in
+``signoff/pending``. We release the best routed database that passed sign-off,
+as the specification's rule for a target that three attempts have missed
+allows. The tree change that meets the limit on routed layouts (r14) came
+after the release commit and has not yet been through a whole run.
 
 Contents
 --------
@@ -49,10 +55,14 @@ Contents
 Sign-off verdict
 ----------------
 
-The verdict of release 1.0, and the run that gave it, are the ones stated in
-the README's status paragraph and its table of targets against results. This
-note does not repeat them, and release 1.0 counts as signed off only when that
-status reports SIGNOFF PASS with the project's own checks passing.
+r13 gave SIGNOFF PASS (28 passed, DRC with the kit's extra rules among them),
+and ``signoff run --release`` on the same layout gave SIGNOFF PASS (29
+passed). Of the project's own checks, the clock-tree check failed on the
+insertion delay (2.852 ns), and the others passed: gated share, power ratio,
+TopMetal2 spacing, the four-state reset simulation and the scan shift
+simulation. The README's table holds the figures, which are r12's as well,
+since r13 rebuilt r12's layout byte for byte. ``runs/r13_clean_run.rst`` is
+the record.
 
 Known limitations
 -----------------
@@ -64,15 +74,15 @@ Known limitations
   clock, so the test does not screen for delay faults at 125 MHz.
 * SRAM power is an estimate. It rests on the macro's typical Liberty model
   only, which has no leakage figure, and it is part of the block's sign-off
-  power (54.2 mW at typical in r12).
+  power (54.2 mW at typical in r13).
 * Fast-corner timing of the SRAM paths rests on the macro's fast model at
   -55 C, since IHP gives none at -40 C.
 * Three mutants survive the bench. None of them changes anything that an input
   can reach with ``LANES`` = 1. The table lists them as r08 reported them.
-* The misses listed in ``signoff/pending``. After r12 it is one: the ``clk``
-  insertion delay, 2.852 ns at the slow corner against 2.7 ns, which the
-  project's clock-tree check measures. Sign-off itself passed on r12. The
-  README gives the figures.
+* The ``clk`` insertion delay is 2.852 ns at the slow corner against 2.7 ns,
+  which the project's clock-tree check measures and ``signoff/pending``
+  lists. Skew is 0.501 ns, within its 0.6 ns. The chip's clock balancing must
+  take the measured delay, which the integration notes give.
 
 .. list-table:: Surviving mutants, r08
    :header-rows: 1
@@ -94,15 +104,14 @@ What was not run
 ----------------
 
 * Density DRC of the block in a chip. Sign-off's DRC ran the kit's deck with
-  its extra rules in r12 (the release-bar run left the extra rules out, as
+  its extra rules in r13 (the release-bar run left the extra rules out, as
   sign-off does for a release of over 10,000 cells), but did not check
-  density. The kit's density deck was run on the bare block of r12, for the
-  integration notes, and without fill the block is under the minimum density
-  on most layers.
+  density. The kit's density deck was run on the bare block of r12, whose
+  layout r13 repeated, for the integration notes, and without fill the block
+  is under the minimum density on most layers.
 * Metal fill. The block ships without it, and the integration notes say how
   the chip fills over it.
 * Timing with fill. The extracted parasitics have no fill in them.
 * Silicon. No part of the block has been made or measured.
-* ``make signoff`` from an empty ``build/`` that passes, at the release commit.
-  r11 ran from an empty ``build/`` and found an open net made by its ECO; r12,
-  which passed, reran the ECO stage onward in r11's checkout after the fix.
+* A whole run of the later tree change. r15 ran it from an empty ``build/``
+  and was stopped in the ECO (``runs/r15_tree_depth_run.rst``).

@@ -9,31 +9,32 @@ FFTs in place, and sends 1,024 log-magnitude bins (unsigned Q6.10) out two per
 cycle. Two sets of four two-port 512x32 SRAMs ping-pong between gridding and
 processing. Configuration is over AHB-Lite at 50 MHz.
 
-![Routed layout, runs r12 and r13](runs/r12_routed.png)
+![Routed layout of release 1.0, runs r12 and r13](runs/r12_routed.png)
 
-`make signoff` from an empty `build/` at commit `0b4ea28` (run r13, record
-in `runs/r13_clean_run.rst`) gave **SIGNOFF PASS**, and `signoff run
---release` passed on its layout. r13 rebuilt r12's layout byte for byte, and
-`runs/signoff.csv` is that run's record. The block is **not closed** at
-`0b4ea28`: the project's clock-tree check misses the `clk` insertion delay
-(2.852 ns against the specification's 2.7 ns).
+**Release 1.0 is commit `0b4ea28` (tag `v1.0`).** `make signoff` from an
+empty `build/` at that commit (run r13, record in `runs/r13_clean_run.rst`)
+gave **SIGNOFF PASS**, and `signoff run --release` on its layout gave SIGNOFF
+PASS with 29 checks passed. The block is **not signed off in full**: the
+project's clock-tree check misses the `clk` insertion delay (2.852 ns against
+the specification's 2.7 ns), which `signoff/pending` lists. The other project
+checks passed. r13 rebuilt r12's layout byte for byte, so the figures below
+are r12's and r13's, and `runs/signoff.csv` is their record. The release note
+(`doc/release.rst`) says what 1.0 contains and what was not run.
 
 The whole flow runs from the checkout with `make signoff`: synthesis, scan,
 the designed clock tree, routing, ECO rounds on the routed database against
 sign-off's own parasitics until a round finds nothing to repair, GDS, the
-`signoff` run and the project's checks. Each ECO round also routes again
-every net that sign-off's parasitics run finds open (r11 and r12, records in
-`runs/`).
+`signoff` run and the project's checks.
 
-The flow from commit `8416c9b` on changes the `clk` tree after the tree
-builder: it removes tree levels whose parent can drive their loads, and
-balances the early sinks top-down on a 0.25 ns window (r14,
-`runs/r14_tree_depth.rst`). On r13's placement, routed and extracted by
-sign-off, the project's clock-tree check passed with 2.577 ns of insertion
-delay and 0.518 ns of skew. That is not a sign-off run: r15, `make signoff`
-from an empty `build/` at `8416c9b`, is the judge, and the `clock_tree` row
-left `signoff/pending` with that commit on the strength of r14 alone.
-Release 1.0 has not been cut.
+After the release, the flow changes the `clk` tree after the tree builder. It
+removes the tree levels whose parent can drive their loads, keeps the buffers
+in front of the SRAM clock pins, and balances the early sinks top-down on a
+0.25 ns window (`runs/r14_tree_depth.rst`). On routed layouts the clock-tree
+check then passed with sign-off's extraction (r14, and r15's base layout at
+2.558 ns and 0.510 ns). r15, the first whole run at `8416c9b`, was stopped in
+the ECO, because the tree change had also removed the buffers in front of the
+SRAMs (`runs/r15_tree_depth_run.rst`). The commit after it keeps them. No
+whole run of the flow at the head of `main` has been made yet.
 
 ## Targets and results
 
@@ -80,6 +81,9 @@ Closed:
 - The floorplan, power grid, scan chains, test-enable trees, the designed
   clock tree, routing, the ECO stage, GDS and the hand-off views with their
   read-back (`make views`, `make views-readback`).
+- Release 1.0 at `0b4ea28` (tag `v1.0`), with the `clk` insertion delay
+  listed as a miss: `signoff run --release` passed on its layout (29 passed),
+  and its views passed their read-back.
 - Sign-off from an empty `build/`: r13 (`make signoff` at `0b4ea28`) passed
   every group in both modes at three corners, DRC with the kit's extra rules
   among them: SIGNOFF PASS. Its ECO ended on a round with no miss and no open
@@ -96,16 +100,21 @@ the block is one level with no hardened partition.
 
 Open:
 - The `clk` tree's insertion delay: 2.852 ns at the slow corner with
-  sign-off's parasitics (r12, r13), against 2.7 ns. The latest branch held
-  eight buffer levels of fanout 2 to 3 below two clock gates. Three changes
-  to the tree were tried on r10's placement and none helped (r11's record).
-  The fourth, at `8416c9b`, removes the levels that their parent can drive
-  and passed the check on routed trees (r14), but no whole run has yet shown
-  it.
+  sign-off's parasitics (r12, r13, release 1.0), against 2.7 ns, listed in
+  `signoff/pending`. The latest branch holds eight buffer levels of fanout 2
+  to 3 below two clock gates. Three changes to the tree were tried on r10's
+  placement and none helped (r11's record). The tree-depth step after the
+  release met the limit on routed layouts (r14, r15's base layout), but its
+  first whole run, r15, was stopped in the ECO on the SRAM clock pins, and
+  the commit that keeps the SRAM buffers has been through a tree stage and a
+  routing only (r14's record).
 - One `make signoff` from an empty `build/` that ends in SIGNOFF PASS with
   every project check passing. r13 passed sign-off and failed only the
   clock-tree check.
-- Release 1.0: not cut.
+- The ECO's clock-pin slew repair puts one `sg13g2_buf_4` on each slow net.
+  In r15 that left SRAM clock pins at up to 0.232 ns at typical, and each
+  round added a stage. The tree now keeps those pins fast, but the repair
+  itself was left as it is.
 - The flow's wire estimates are fitted to sign-off's extraction and corners.
   The base layout reaches sign-off with setup and hold met but a few slew and
   capacitance misses before any ECO (r11, r12: +0.098 ns, +0.051 ns, 4 slew and 10
