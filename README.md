@@ -33,7 +33,7 @@ in front of the SRAM clock pins, and balances the early sinks top-down on a
 check then passed with sign-off's extraction (r14, and r15's base layout at
 2.558 ns and 0.510 ns). r15, the first whole run at `8416c9b`, was stopped in
 the ECO, because the tree change had also removed the buffers in front of the
-SRAMs (`runs/r15_tree_depth_run.rst`). The commit after it keeps them. No
+SRAMs (`runs/r15_tree_depth_run.rst`). Commit `e468b8a` keeps them. No
 whole run of the flow at the head of `main` has been made yet.
 
 ## Targets and results
