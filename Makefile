@@ -29,7 +29,7 @@ cases:
 # that one pass lists all the misses.
 signoff: eco
 	-signoff run $(CONFIG) -j $(CORES) --record
-	$(MAKE) -k checks
+	$(MAKE) -k -j 4 --output-sync=target checks
 
 clean:
 	rm -rf build/flow build/signoff

@@ -19,12 +19,12 @@ FINAL_GDS ?= $(CHECK_RESULTS)/6_final.gds
 XPROP_FILES ?= $(wildcard rtl/*.sv)
 
 .PHONY: checks check-floorplan check-gated-share check-power-ratio check-clock-tree check-tm2-spacing check-xprop-reset \
-	check-scan-shift check-selftest check-gated-share-bad check-power-ratio-bad check-clock-tree-bad \
-	check-tm2-spacing-bad check-xprop-reset-bad check-scan-shift-bad
+	check-scan-shift check-antenna-strict check-selftest check-gated-share-bad check-power-ratio-bad \
+	check-clock-tree-bad check-tm2-spacing-bad check-xprop-reset-bad check-scan-shift-bad check-antenna-strict-bad
 
 # PROJECT CHECKS
 checks: check-floorplan check-gated-share check-power-ratio check-clock-tree check-tm2-spacing check-xprop-reset \
-	check-scan-shift
+	check-scan-shift check-antenna-strict
 
 # Outline, utilization (cells and macros over the core), bank placement, scan chains and layers, on the final
 # layout; its bad input is the turned bank of floorplan-check-bad.
@@ -50,6 +50,10 @@ check-xprop-reset:
 check-scan-shift:
 	CHECK_WORK=$(CHECK_WORK) $(CHECK_SCRIPTS)/scan_shift.sh $(SCAN_DESIGN) $(CHECK_TOP)
 
+# Stands in for the part of sign-off's antenna check that judges a gate by its net's final connectivity only.
+check-antenna-strict:
+	CHECK_WORK=$(CHECK_WORK) $(CHECK_SCRIPTS)/antenna_strict.sh $(FINAL_GDS) $(CHECK_TOP)
+
 # POWER BY PART
 # Reads the power_ratio results already in CHECK_WORK and the sign-off run that SIGNOFF_SPEF belongs to.
 SIGNOFF_REPORT ?= $(dir $(patsubst %/,%,$(SIGNOFF_SPEF)))report.json
@@ -66,7 +70,7 @@ power-breakdown:
 # Each target plants one fault in a copy of the check's input and passes only when the check fails on it
 # for that fault.
 check-selftest: check-gated-share-bad check-power-ratio-bad check-clock-tree-bad check-tm2-spacing-bad \
-	check-xprop-reset-bad check-scan-shift-bad
+	check-xprop-reset-bad check-scan-shift-bad check-antenna-strict-bad
 
 check-gated-share-bad:
 	mkdir -p $(CHECK_BAD)
@@ -122,3 +126,13 @@ check-scan-shift-bad:
 	! CHECK_WORK=$(CHECK_BAD) $(CHECK_SCRIPTS)/scan_shift.sh $(CHECK_BAD)/stopped_gate.v $(CHECK_TOP) \
 		> $(CHECK_BAD)/scan_shift.log
 	grep "CHECK FAIL scan_shift: a pattern did not arrive intact" $(CHECK_BAD)/scan_shift.log
+
+# An inverter whose input carries a Metal1 plate and no diffusion; the same cell with a short stub passes.
+check-antenna-strict-bad:
+	mkdir -p $(CHECK_BAD)
+	$(KLAYOUT_PYTHON) $(CHECK_SCRIPTS)/make_antenna_plate.py $(CHECK_BAD)/antenna_stub.gds --clean
+	CHECK_WORK=$(CHECK_BAD)/stub $(CHECK_SCRIPTS)/antenna_strict.sh $(CHECK_BAD)/antenna_stub.gds antenna_plate
+	$(KLAYOUT_PYTHON) $(CHECK_SCRIPTS)/make_antenna_plate.py $(CHECK_BAD)/antenna_plate.gds
+	! CHECK_WORK=$(CHECK_BAD)/plate $(CHECK_SCRIPTS)/antenna_strict.sh $(CHECK_BAD)/antenna_plate.gds antenna_plate \
+		> $(CHECK_BAD)/antenna_strict.log
+	grep "^CHECK FAIL antenna_strict: 2 gate polygons" $(CHECK_BAD)/antenna_strict.log
