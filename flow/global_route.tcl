@@ -6,3 +6,64 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+
+# SRAM INPUT DIODES
+# The kit's antenna deck counts a gate as protected on every layer once any diffusion is on its net, and the
+# router's check reads the SRAM view's gate ratios, which are lower than what the deck finds in the macro's layout.
+# Counted layer by layer, SRAM inputs whose driver joins only on Metal4 or Metal5 reached ratios of 204 to 250
+# against the kit's 200, most of it the macro's own Metal2. A diode beside each driven SRAM input joins the net on
+# Metal2. Nets from tie cells are left out, since the tie joins beside the pin.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_width [$diode_master getWidth]
+set diode_height [$diode_master getHeight]
+set pin_keepout [expr {int(10.5 * $dbu)}]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set diodes 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {$tied} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax] - $diode_width) / 2}]
+    if {[$inst getOrient] eq "MX"} {
+      set y [expr {[$box yMax] + $pin_keepout}]
+    } else {
+      set y [expr {[$box yMin] - $pin_keepout - $diode_height}]
+    }
+    set diode [odb::dbInst_create $block $diode_master "sram_diode_$diodes"]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr diodes
+  }
+}
+global_connect
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+puts "sram diodes: $diodes sg13g2_antennanp beside the SRAM inputs"
