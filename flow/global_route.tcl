@@ -9,9 +9,9 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 # SRAM INPUT DIODES
 # The kit's antenna deck counts a gate as protected on every layer once any diffusion is on its net, and the
-# router's check reads the SRAM view's gate ratios, which are lower than what the deck finds in the macro's layout.
+# router's check takes its areas from the SRAM view, which gives ratios 12 to 24 times lower than the macro's layout.
 # Counted layer by layer, SRAM inputs whose driver joins only on Metal4 or Metal5 reached ratios of 204 to 250
-# against the kit's 200, most of it the macro's own Metal2. A diode beside each driven SRAM input joins the net on
+# against the kit's 200, on Metal2 to Metal4. A diode beside each driven SRAM input joins the net on
 # Metal2. Nets from tie cells are left out, since the tie joins beside the pin.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

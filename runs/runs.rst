@@ -171,3 +171,12 @@ Overflow is from global routing, and area is the standard-cell area.
      - 0
      - not run
      - not read
+   * - r17, diodes beside the SRAM inputs (r16's tree stage, routed, with the antenna_strict check)
+     - ``0383420`` (``flow/global_route.tcl``)
+     - GDS and sign-off's parasitics only, no ECO; antenna_strict passed (r13's GDS: 5 gates, worst ratio 250.2)
+     - +0.15 (flow's final report)
+     - 0
+     - +0.05 (flow's final report)
+     - 0
+     - 0 router violations
+     - 62% of the core
