@@ -171,6 +171,15 @@ Overflow is from global routing, and area is the standard-cell area.
      - 0
      - not run
      - not read
+   * - r16, ``make signoff`` from an empty ``build/`` with the shallower tree and the SRAM clock buffers kept
+     - ``12aa917``
+     - GDS after three ECO rounds, whole sign-off run; every project check passed (clk 2.585 ns, skew 0.489 ns)
+     - +0.218 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     - 0
+     - pass (sign-off, with the extra rules); SIGNOFF PASS
+     - 61.5% of the core
    * - r17, diodes beside the SRAM inputs (r16's tree stage, routed, with the antenna_strict check)
      - ``0383420`` (``flow/global_route.tcl``)
      - GDS and sign-off's parasitics only, no ECO; antenna_strict passed (r13's GDS: 5 gates, worst ratio 250.2)

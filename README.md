@@ -9,58 +9,59 @@ FFTs in place, and sends 1,024 log-magnitude bins (unsigned Q6.10) out two per
 cycle. Two sets of four two-port 512x32 SRAMs ping-pong between gridding and
 processing. Configuration is over AHB-Lite at 50 MHz.
 
-![Routed layout of release 1.0, runs r12 and r13](runs/r12_routed.png)
+![Routed layout of run r16](runs/r16_routed.png)
 
-**Release 1.0 is commit `0b4ea28` (tag `v1.0`).** `make signoff` from an
-empty `build/` at that commit (run r13, record in `runs/r13_clean_run.rst`)
-gave **SIGNOFF PASS**, and `signoff run --release` on its layout gave SIGNOFF
-PASS with 29 checks passed. The block is **not signed off in full**: the
-project's clock-tree check misses the `clk` insertion delay (2.852 ns against
-the specification's 2.7 ns), which `signoff/pending` lists. The other project
-checks passed. r13 rebuilt r12's layout byte for byte, so the figures below
-are r12's and r13's, and `runs/signoff.csv` is their record. The release note
-(`doc/release.rst`) says what 1.0 contains and what was not run.
+**`make signoff` from an empty `build/` at commit `12aa917` (run r16, record
+in `runs/r16_clean_run.rst`) gave SIGNOFF PASS, and every project check of
+that commit passed.** The `clk` tree met its 2.7 ns insertion limit there
+(2.585 ns, skew 0.489 ns). The figures below and `runs/signoff.csv` are
+r16's.
+
+Release 1.0 is commit `0b4ea28` (tag `v1.0`), signed off by r13 with the
+`clk` insertion delay missed (2.852 ns). r16 came after it and has not been
+made a release (`doc/release.rst`).
+
+After r16, a copy of the kit's antenna deck that counts protection layer by
+layer (the project's `antenna_strict` check) found SRAM input gates over the
+kit's ratio of 200 on r13's GDS, which sign-off's antenna check passes. From
+commit `0383420` the flow puts a diode beside each driven SRAM input, and a
+routed experiment with it passed that check (`runs/r17_sram_diodes.rst`).
+`signoff/pending` lists the item with a `tool:` reason, and no whole run of
+the flow with the diodes has ended yet. The layout of r16 is therefore signed
+off by the `signoff` command and the project checks of `12aa917`, but it
+fails `antenna_strict` on four SRAM input gates (worst ratio 251.1).
 
 The whole flow runs from the checkout with `make signoff`: synthesis, scan,
 the designed clock tree, routing, ECO rounds on the routed database against
 sign-off's own parasitics until a round finds nothing to repair, GDS, the
 `signoff` run and the project's checks.
 
-After the release, the flow changes the `clk` tree after the tree builder. It
-removes the tree levels whose parent can drive their loads, keeps the buffers
-in front of the SRAM clock pins, and balances the early sinks top-down on a
-0.25 ns window (`runs/r14_tree_depth.rst`). On routed layouts the clock-tree
-check then passed with sign-off's extraction (r14, and r15's base layout at
-2.558 ns and 0.510 ns). r15, the first whole run at `8416c9b`, was stopped in
-the ECO, because the tree change had also removed the buffers in front of the
-SRAMs (`runs/r15_tree_depth_run.rst`). Commit `e468b8a` keeps them. No
-whole run of the flow at the head of `main` has been made yet.
-
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`),
-on the RTL of commit `fe94236`, which has not changed since.
+on the RTL of commit `fe94236`, which has not changed since. r16 is the run
+of commit `12aa917`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` | 8.0 ns, setup at 1.08 V 125 C with 5% OCV | met at sign-off, +0.081 ns worst (`func`, slow) | r12, r13 |
-| Fabric clock `hclk` | 20.0 ns | met at sign-off | r12, r13 |
-| Scan shift and capture | 40 ns | met at sign-off (`shift`, slow: +13.09 ns) | r12, r13 |
-| Hold | fast corner, 50 ps uncertainty | met at sign-off, +0.052 ns worst in both modes | r12, r13 |
-| Ports | budgets of the Interface note | met at sign-off in both modes | r12, r13 |
-| Clock insertion | at most 2.7 ns | 2.852 ns (`clk`, missed), 0.855 ns (`hclk`), sign-off parasitics, slow | r12, r13 |
-| Clock skew | within 0.6 ns | 0.501 ns (`clk`), 0.103 ns (`hclk`) | r12, r13 |
-| Clock-pin slew | 150 ps at typical | met at sign-off | r12, r13 |
-| Slew, capacitance, fanout | Liberty's and the SDC's | met at sign-off; worst 290.5 fF of 300 fF | r12, r13 |
-| Outline | 1.5:1 at 54% starting utilization | die 2,466.00 x 1,644.00 um, 54.0%; 62.3% after routing | r02, r13 |
-| Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | held by `make floorplan-check`; nothing on TopMetal2 (TM2.bR check) | r02, r13 |
-| Static IR drop | within 3% per rail | 0.061% on `VDD` (0.726 mV), 0.074% on `VSS` (0.893 mV), static, fed at the block's 34 TopMetal1 pin shapes of each rail | r12, r13 |
-| Idle power | at most 15% of sustained | 8.95% (standard cells, routed, sign-off parasitics) | r12, r13 |
-| Half-rate power | at most 65% of sustained | 54.86% | r12, r13 |
-| Sustained power | (reported) | 38.12 mW standard cells and 16.92 mW SRAM (estimate, typical model); sign-off's figure 54.23 mW | r12, r13 |
-| Gated flops | at least 90% | 99.38% | r12, r13 |
-| Latency | at most 8,000 cycles | 7,764 cycles (`bench_latency_cycles`) | r02, r13 |
-| Processing | at most 10,000 cycles | 7,761 cycles (`bench_process_cycles`) | r02, r13 |
+| Core clock `clk` | 8.0 ns, setup at 1.08 V 125 C with 5% OCV | met at sign-off, +0.218 ns worst (`func`, slow) | r16 |
+| Fabric clock `hclk` | 20.0 ns | met at sign-off | r16 |
+| Scan shift and capture | 40 ns | met at sign-off (`shift`, slow: +12.69 ns) | r16 |
+| Hold | fast corner, 50 ps uncertainty | met at sign-off, +0.048 ns worst in both modes | r16 |
+| Ports | budgets of the Interface note | met at sign-off in both modes | r16 |
+| Clock insertion | at most 2.7 ns | 2.585 ns (`clk`), 0.739 ns (`hclk`), sign-off parasitics, slow | r16 |
+| Clock skew | within 0.6 ns | 0.489 ns (`clk`), 0.190 ns (`hclk`) | r16 |
+| Clock-pin slew | 150 ps at typical | met at sign-off, worst 111.6 ps | r16 |
+| Slew, capacitance, fanout | Liberty's and the SDC's | met at sign-off; worst 289.4 fF of 300 fF | r16 |
+| Outline | 1.5:1 at 54% starting utilization | die 2,466.00 x 1,644.00 um, 54.0%; 61.5% after routing | r02, r16 |
+| Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | held by `make floorplan-check`; nothing on TopMetal2 (TM2.bR check) | r02, r16 |
+| Static IR drop | within 3% per rail | 0.072% on `VDD` (0.867 mV), 0.078% on `VSS` (0.932 mV), static, fed at the block's 34 TopMetal1 pin shapes of each rail | r16 |
+| Idle power | at most 15% of sustained | 7.50% (standard cells, routed, sign-off parasitics) | r16 |
+| Half-rate power | at most 65% of sustained | 54.18% | r16 |
+| Sustained power | (reported) | 34.16 mW standard cells and 16.92 mW SRAM (estimate, typical model); sign-off's figure 50.31 mW | r16 |
+| Gated flops | at least 90% | 99.38% | r16 |
+| Latency | at most 8,000 cycles | 7,764 cycles (`bench_latency_cycles`) | r02, r16 |
+| Processing | at most 10,000 cycles | 7,761 cycles (`bench_process_cycles`) | r02, r16 |
 | Cells | at most 64,000 planned | 60,553 logic cells (flat, `LANES` = 1) | r02 |
 
 ## What is closed and what is open
@@ -84,44 +85,46 @@ Closed:
 - Release 1.0 at `0b4ea28` (tag `v1.0`), with the `clk` insertion delay
   listed as a miss: `signoff run --release` passed on its layout (29 passed),
   and its views passed their read-back.
-- Sign-off from an empty `build/`: r13 (`make signoff` at `0b4ea28`) passed
-  every group in both modes at three corners, DRC with the kit's extra rules
-  among them: SIGNOFF PASS. Its ECO ended on a round with no miss and no open
-  net.
-- The project's checks of the floorplan and core utilization, gated share,
-  power ratio, TopMetal2 spacing, the four-state reset simulation and the scan
-  shift simulation passed on r12 and r13; each is seen to fail on a bad input
-  (`make check-selftest`, and `make floorplan-check-bad`).
-- The `clk` skew: 0.501 ns at the slow corner (r12, r13), within 0.6 ns,
-  since the tree's balance works on measured delays.
+- Sign-off from an empty `build/` with every project check passing: r16
+  (`make signoff` at `12aa917`) passed every group in both modes at three
+  corners, DRC with the kit's extra rules among them: SIGNOFF PASS. Its ECO
+  ended on a round with no miss and no open net, and `make checks` passed
+  the floorplan and core utilization, gated share, power ratio, clock tree,
+  TopMetal2 spacing, the four-state reset simulation and the scan shift
+  simulation. Each check is seen to fail on a bad input (`make
+  check-selftest`, and `make floorplan-check-bad`).
+- The `clk` tree: 2.585 ns insertion and 0.489 ns skew at the slow corner
+  with sign-off's parasitics (r16), after the tree-depth step of r14 removed
+  the levels whose parent can drive their loads and kept the buffers in
+  front of the SRAM clock pins.
 
 Flat timing across levels and a shared IR-drop budget do not apply, because
 the block is one level with no hardened partition.
 
 Open:
-- The `clk` tree's insertion delay: 2.852 ns at the slow corner with
-  sign-off's parasitics (r12, r13, release 1.0), against 2.7 ns, listed in
-  `signoff/pending`. The latest branch holds eight buffer levels of fanout 2
-  to 3 below two clock gates. Three changes to the tree were tried on r10's
-  placement and none helped (r11's record). The tree-depth step after the
-  release met the limit on routed layouts (r14, r15's base layout), but its
-  first whole run, r15, was stopped in the ECO on the SRAM clock pins, and
-  the commit that keeps the SRAM buffers has been through a tree stage and a
-  routing only (r14's record).
-- One `make signoff` from an empty `build/` that ends in SIGNOFF PASS with
-  every project check passing. r13 passed sign-off and failed only the
-  clock-tree check.
+- SRAM input antennas, listed in `signoff/pending` with a `tool:` reason.
+  Sign-off's antenna check runs the kit's deck, which counts a gate as
+  protected on every layer once any diffusion is on its net. The project's
+  `antenna_strict` check (`make check-antenna-strict`) runs a copy of that
+  deck, made at run time, that counts protection layer by layer, and stands
+  in for that part. It found five SRAM address and clock gates over the
+  kit's ratio of 200 on r13's GDS (worst 250.2) and four on r16's (worst
+  251.1). The diodes of `0383420` cleared it on a routed experiment (r17),
+  but the first whole run with them has not ended, so r16's layout, which
+  has no such diodes, is the signed-off one.
+- Release of r16's or a later layout: release 1.0 is still r13's.
 - The ECO's clock-pin slew repair puts one `sg13g2_buf_4` on each slow net.
   In r15 that left SRAM clock pins at up to 0.232 ns at typical, and each
-  round added a stage. The tree now keeps those pins fast, but the repair
-  itself was left as it is.
+  round added a stage. The tree now keeps those pins fast (in r16 no SRAM
+  pin was over the ECO's 130 ps trigger, and three buffers went on flop
+  nets), but the repair itself was left as it is.
 - The flow's wire estimates are fitted to sign-off's extraction and corners.
   The base layout reaches sign-off with setup and hold met but a few slew and
-  capacitance misses before any ECO (r11, r12: +0.098 ns, +0.051 ns, 4 slew and 10
-  capacitance misses), against -0.621 ns before the fit. The first ECO round
+  capacitance misses before any ECO (r16: +0.203 ns, +0.042 ns, 10 slew and
+  10 capacitance misses), against -0.621 ns before the fit. The first ECO round
   repairs them; the flow alone does not yet reach sign-off clean.
 - The hand-off views and their read-back, built from r12's layout and again
-  from r13's: every view passed. At the slow corner 32 port checks of `smp_*` and `bin_ready` in
+  from r13's: every view passed. They have not been built from r16's. At the slow corner 32 port checks of `smp_*` and `bin_ready` in
   the Liberty model read up to 0.30 ns (3.7% of the period) more slack than
   the netlist, since the model's check arcs carry no derate; the integration
   notes give the margin. The read-back failed as it should on a SPEF with one
