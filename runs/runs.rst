@@ -189,3 +189,12 @@ Overflow is from global routing, and area is the standard-cell area.
      - 0
      - 0 router violations
      - 62% of the core
+   * - r18, ``make signoff`` from an empty ``build/`` with the SRAM input diodes
+     - ``0383420``
+     - GDS after three ECO rounds; sign-off's DRC still running at the landing, every other group passed; project checks passed beside it, antenna_strict too
+     - +0.157 (ECO's last round, sign-off's extraction)
+     - 0
+     - +0.041 (same)
+     - 0
+     - not finished
+     - 62% of the core

@@ -26,8 +26,10 @@ layer (the project's `antenna_strict` check) found SRAM input gates over the
 kit's ratio of 200 on r13's GDS, which sign-off's antenna check passes. From
 commit `0383420` the flow puts a diode beside each driven SRAM input, and a
 routed experiment with it passed that check (`runs/r17_sram_diodes.rst`).
-`signoff/pending` lists the item with a `tool:` reason, and no whole run of
-the flow with the diodes has ended yet. The layout of r16 is therefore signed
+`signoff/pending` lists the item with a `tool:` reason. The first whole run
+with the diodes, r18 at `0383420` (`runs/r18_clean_run.rst`), had passed
+every sign-off group but DRC, which was still running at this commit, and
+the project checks run beside it passed, `antenna_strict` among them. The layout of r16 is therefore signed
 off by the `signoff` command and the project checks of `12aa917`, but it
 fails `antenna_strict` on four SRAM input gates (worst ratio 251.1).
 
@@ -110,8 +112,9 @@ Open:
   in for that part. It found five SRAM address and clock gates over the
   kit's ratio of 200 on r13's GDS (worst 250.2) and four on r16's (worst
   251.1). The diodes of `0383420` cleared it on a routed experiment (r17),
-  but the first whole run with them has not ended, so r16's layout, which
-  has no such diodes, is the signed-off one.
+  and r18's layout with them passed it, but r18's sign-off had not ended at
+  this commit, so r16's layout, which has no such diodes, is the signed-off
+  one.
 - Release of r16's or a later layout: release 1.0 is still r13's.
 - The ECO's clock-pin slew repair puts one `sg13g2_buf_4` on each slow net.
   In r15 that left SRAM clock pins at up to 0.232 ns at typical, and each
