@@ -198,3 +198,21 @@ Overflow is from global routing, and area is the standard-cell area.
      - 0
      - not finished
      - 62% of the core
+   * - r19, ``make signoff`` from an empty ``build/``, r18's inputs run to the end
+     - ``1cc2e22`` (layout inputs of ``0383420``)
+     - GDS after three ECO rounds, whole sign-off run; every project check passed, antenna_strict too (clk 2.572 ns, skew 0.468 ns)
+     - +0.152 (sign-off)
+     - 0
+     - +0.029 (sign-off)
+     - 0
+     - pass (sign-off, with the extra rules); SIGNOFF PASS
+     - 61.6% of the core
+   * - r20, pins one track inside the outline
+     - ``e567448`` (branch ``pins-inside``)
+     - GDS after four ECO rounds, stopped by the round limit; sign-off's timing group only
+     - +0.035 (sign-off)
+     - 0
+     - +0.038 (sign-off)
+     - 0
+     - not run; electrical failed (10 slew, 1 capacitance pin on the ``scan_en`` tree)
+     - not read

@@ -9,29 +9,23 @@ FFTs in place, and sends 1,024 log-magnitude bins (unsigned Q6.10) out two per
 cycle. Two sets of four two-port 512x32 SRAMs ping-pong between gridding and
 processing. Configuration is over AHB-Lite at 50 MHz.
 
-![Routed layout of run r16](runs/r16_routed.png)
+![Routed layout of run r19](runs/r19_routed.png)
 
-**`make signoff` from an empty `build/` at commit `12aa917` (run r16, record
-in `runs/r16_clean_run.rst`) gave SIGNOFF PASS, and every project check of
-that commit passed.** The `clk` tree met its 2.7 ns insertion limit there
-(2.585 ns, skew 0.489 ns). The figures below and `runs/signoff.csv` are
-r16's.
+**`make signoff` from an empty `build/` at commit `1cc2e22` (run r19, record
+in `runs/r19_clean_run.rst`) gave SIGNOFF PASS, and every project check of
+that commit passed, `antenna_strict` among them.** The figures below and
+`runs/signoff.csv` are r19's. Its layout has a diode beside each driven SRAM
+input (from commit `0383420`), so the project's `antenna_strict` check, which
+stands in for the part of the antenna rules that sign-off's check does not
+see, finds no gate over the kit's ratio of 200. r16's layout, signed off
+before, failed it on four SRAM input gates (worst ratio 251.1).
 
 Release 1.0 is commit `0b4ea28` (tag `v1.0`), signed off by r13 with the
-`clk` insertion delay missed (2.852 ns). r16 came after it and has not been
-made a release (`doc/release.rst`).
-
-After r16, a copy of the kit's antenna deck that counts protection layer by
-layer (the project's `antenna_strict` check) found SRAM input gates over the
-kit's ratio of 200 on r13's GDS, which sign-off's antenna check passes. From
-commit `0383420` the flow puts a diode beside each driven SRAM input, and a
-routed experiment with it passed that check (`runs/r17_sram_diodes.rst`).
-`signoff/pending` lists the item with a `tool:` reason. The first whole run
-with the diodes, r18 at `0383420` (`runs/r18_clean_run.rst`), had passed
-every sign-off group but DRC, which was still running at this commit, and
-the project checks run beside it passed, `antenna_strict` among them. The layout of r16 is therefore signed
-off by the `signoff` command and the project checks of `12aa917`, but it
-fails `antenna_strict` on four SRAM input gates (worst ratio 251.1).
+`clk` insertion delay missed (2.852 ns). The signal pins of every layout so
+far, r19's included, are centred on the outline and reach 0.3 um past it. A
+flow change that places them inside (branch `pins-inside`, run r20 in
+`runs/r20_pins_inside.rst`) failed sign-off's electrical check through an ECO
+loop on the `scan_en` tree and is not on `main`.
 
 The whole flow runs from the checkout with `make signoff`: synthesis, scan,
 the designed clock tree, routing, ECO rounds on the routed database against
@@ -41,29 +35,29 @@ sign-off's own parasitics until a round finds nothing to repair, GDS, the
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`),
-on the RTL of commit `fe94236`, which has not changed since. r16 is the run
-of commit `12aa917`.
+on the RTL of commit `fe94236`, which has not changed since. r19 is the run
+of commit `1cc2e22`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` | 8.0 ns, setup at 1.08 V 125 C with 5% OCV | met at sign-off, +0.218 ns worst (`func`, slow) | r16 |
-| Fabric clock `hclk` | 20.0 ns | met at sign-off | r16 |
-| Scan shift and capture | 40 ns | met at sign-off (`shift`, slow: +12.69 ns) | r16 |
-| Hold | fast corner, 50 ps uncertainty | met at sign-off, +0.048 ns worst in both modes | r16 |
-| Ports | budgets of the Interface note | met at sign-off in both modes | r16 |
-| Clock insertion | at most 2.7 ns | 2.585 ns (`clk`), 0.739 ns (`hclk`), sign-off parasitics, slow | r16 |
-| Clock skew | within 0.6 ns | 0.489 ns (`clk`), 0.190 ns (`hclk`) | r16 |
-| Clock-pin slew | 150 ps at typical | met at sign-off, worst 111.6 ps | r16 |
-| Slew, capacitance, fanout | Liberty's and the SDC's | met at sign-off; worst 289.4 fF of 300 fF | r16 |
-| Outline | 1.5:1 at 54% starting utilization | die 2,466.00 x 1,644.00 um, 54.0%; 61.5% after routing | r02, r16 |
-| Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | held by `make floorplan-check`; nothing on TopMetal2 (TM2.bR check) | r02, r16 |
-| Static IR drop | within 3% per rail | 0.072% on `VDD` (0.867 mV), 0.078% on `VSS` (0.932 mV), static, fed at the block's 34 TopMetal1 pin shapes of each rail | r16 |
-| Idle power | at most 15% of sustained | 7.50% (standard cells, routed, sign-off parasitics) | r16 |
-| Half-rate power | at most 65% of sustained | 54.18% | r16 |
-| Sustained power | (reported) | 34.16 mW standard cells and 16.92 mW SRAM (estimate, typical model); sign-off's figure 50.31 mW | r16 |
-| Gated flops | at least 90% | 99.38% | r16 |
-| Latency | at most 8,000 cycles | 7,764 cycles (`bench_latency_cycles`) | r02, r16 |
-| Processing | at most 10,000 cycles | 7,761 cycles (`bench_process_cycles`) | r02, r16 |
+| Core clock `clk` | 8.0 ns, setup at 1.08 V 125 C with 5% OCV | met at sign-off, +0.152 ns worst (`func`, slow) | r19 |
+| Fabric clock `hclk` | 20.0 ns | met at sign-off | r19 |
+| Scan shift and capture | 40 ns | met at sign-off (`shift`, slow: +12.52 ns) | r19 |
+| Hold | fast corner, 50 ps uncertainty | met at sign-off, +0.029 ns worst in both modes | r19 |
+| Ports | budgets of the Interface note | met at sign-off in both modes | r19 |
+| Clock insertion | at most 2.7 ns | 2.572 ns (`clk`), 0.735 ns (`hclk`), sign-off parasitics, slow | r19 |
+| Clock skew | within 0.6 ns | 0.468 ns (`clk`), 0.190 ns (`hclk`) | r19 |
+| Clock-pin slew | 150 ps at typical | met at sign-off, worst 93.2 ps | r19 |
+| Slew, capacitance, fanout | Liberty's and the SDC's | met at sign-off; worst 286.8 fF of 300 fF | r19 |
+| Outline | 1.5:1 at 54% starting utilization | die 2,466.00 x 1,644.00 um, 54.0%; 61.6% after routing | r02, r19 |
+| Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | held by `make floorplan-check`; nothing on TopMetal2 (TM2.bR check) | r02, r19 |
+| Static IR drop | within 3% per rail | 0.068% on `VDD` (0.812 mV), 0.077% on `VSS` (0.924 mV), static, fed at the block's 34 TopMetal1 pin shapes of each rail | r19 |
+| Idle power | at most 15% of sustained | 7.52% (standard cells, routed, sign-off parasitics) | r19 |
+| Half-rate power | at most 65% of sustained | 54.19% | r19 |
+| Sustained power | (reported) | 34.19 mW standard cells and 16.92 mW SRAM (estimate, typical model); sign-off's figure 50.34 mW | r19 |
+| Gated flops | at least 90% | 99.38% | r19 |
+| Latency | at most 8,000 cycles | 7,764 cycles (`bench_latency_cycles`) | r02, r19 |
+| Processing | at most 10,000 cycles | 7,761 cycles (`bench_process_cycles`) | r02, r19 |
 | Cells | at most 64,000 planned | 60,553 logic cells (flat, `LANES` = 1) | r02 |
 
 ## What is closed and what is open
@@ -87,51 +81,62 @@ Closed:
 - Release 1.0 at `0b4ea28` (tag `v1.0`), with the `clk` insertion delay
   listed as a miss: `signoff run --release` passed on its layout (29 passed),
   and its views passed their read-back.
-- Sign-off from an empty `build/` with every project check passing: r16
-  (`make signoff` at `12aa917`) passed every group in both modes at three
+- Sign-off from an empty `build/` with every project check passing: r19
+  (`make signoff` at `1cc2e22`) passed every group in both modes at three
   corners, DRC with the kit's extra rules among them: SIGNOFF PASS. Its ECO
   ended on a round with no miss and no open net, and `make checks` passed
   the floorplan and core utilization, gated share, power ratio, clock tree,
-  TopMetal2 spacing, the four-state reset simulation and the scan shift
-  simulation. Each check is seen to fail on a bad input (`make
-  check-selftest`, and `make floorplan-check-bad`).
-- The `clk` tree: 2.585 ns insertion and 0.489 ns skew at the slow corner
-  with sign-off's parasitics (r16), after the tree-depth step of r14 removed
+  TopMetal2 spacing, the four-state reset simulation, the scan shift
+  simulation and `antenna_strict`. Each check is seen to fail on a bad input
+  (`make check-selftest`, and `make floorplan-check-bad`). r16 (`12aa917`)
+  passed the same way before the diodes, except `antenna_strict`.
+- The `clk` tree: 2.572 ns insertion and 0.468 ns skew at the slow corner
+  with sign-off's parasitics (r19), after the tree-depth step of r14 removed
   the levels whose parent can drive their loads and kept the buffers in
   front of the SRAM clock pins.
+- SRAM input antennas: a diode beside each driven SRAM input (432), and
+  `antenna_strict` found no gate over the kit's ratio on r19's GDS.
 
 Flat timing across levels and a shared IR-drop budget do not apply, because
 the block is one level with no hardened partition.
 
 Open:
-- SRAM input antennas, listed in `signoff/pending` with a `tool:` reason.
+- `signoff/pending` keeps one row, `antenna_strict`, with a `tool:` reason.
   Sign-off's antenna check runs the kit's deck, which counts a gate as
-  protected on every layer once any diffusion is on its net. The project's
-  `antenna_strict` check (`make check-antenna-strict`) runs a copy of that
-  deck, made at run time, that counts protection layer by layer, and stands
-  in for that part. It found five SRAM address and clock gates over the
-  kit's ratio of 200 on r13's GDS (worst 250.2) and four on r16's (worst
-  251.1). The diodes of `0383420` cleared it on a routed experiment (r17),
-  and r18's layout with them passed it, but r18's sign-off had not ended at
-  this commit, so r16's layout, which has no such diodes, is the signed-off
-  one.
-- Release of r16's or a later layout: release 1.0 is still r13's.
+  protected on every layer once any diffusion is on its net, so it can't see
+  what the diodes were added for. The project's `antenna_strict` check
+  (`make check-antenna-strict`) runs a copy of that deck, made at run time,
+  that counts protection layer by layer, and stands in for that part. It
+  passes on r19's layout, and found five SRAM input gates over the ratio on
+  r13's GDS (release 1.0) and four on r16's.
+- Release of r19's layout: release 1.0 is still r13's.
+- Signal pins reach 0.3 um past the outline in every layout so far. The fix
+  on branch `pins-inside` (r20) needs the ECO loop below mended and a new
+  whole run.
+- The ECO does not converge on r20's layout. The shift session's
+  `repair_design` counts an antenna diode as a ninth load on a `scan_en` tree
+  net and inserts an `sg13g2_buf_1`, the ECO's antenna repair puts a diode
+  on the new net, and the next round finds the `buf_1` over its slew limit
+  (`runs/r20_pins_inside.rst`). Sign-off counts diodes as capacitance only.
+- The tree stage's database differs from run to run on the same placement
+  (checksums `43db65ab`, `c2d72a37`, `31cc53af` in r16, r18, r19) although
+  its log is the same, so the layouts after it differ too. Not traced.
 - The ECO's clock-pin slew repair puts one `sg13g2_buf_4` on each slow net.
   In r15 that left SRAM clock pins at up to 0.232 ns at typical, and each
-  round added a stage. The tree now keeps those pins fast (in r16 no SRAM
-  pin was over the ECO's 130 ps trigger, and three buffers went on flop
-  nets), but the repair itself was left as it is.
+  round added a stage. The tree now keeps those pins fast (in r19 no SRAM
+  pin was over the ECO's 130 ps trigger, and four buffers went on
+  `read_pending` flop nets), but the repair itself was left as it is.
 - The flow's wire estimates are fitted to sign-off's extraction and corners.
   The base layout reaches sign-off with setup and hold met but a few slew and
-  capacitance misses before any ECO (r16: +0.203 ns, +0.042 ns, 10 slew and
-  10 capacitance misses), against -0.621 ns before the fit. The first ECO round
+  capacitance misses before any ECO (r19: +0.136 ns, +0.032 ns, 17 slew and
+  11 capacitance misses), against -0.621 ns before the fit. The first ECO round
   repairs them; the flow alone does not yet reach sign-off clean.
-- The hand-off views and their read-back, built from r12's layout and again
-  from r13's: every view passed. They have not been built from r16's. At the slow corner 32 port checks of `smp_*` and `bin_ready` in
-  the Liberty model read up to 0.30 ns (3.7% of the period) more slack than
-  the netlist, since the model's check arcs carry no derate; the integration
-  notes give the margin. The read-back failed as it should on a SPEF with one
-  resistor changed (r10's views).
+- The Liberty models' port checks: at the slow corner 18 checks of `smp_*`
+  and `bin_ready` read up to 0.27 ns (3.4% of the period) more slack than the
+  netlist in r19's views (0.30 ns in r12's), since the model's check arcs
+  carry no derate; the integration notes give the margin. Every view of r19
+  passed its read-back, which failed as it should on a SPEF with one resistor
+  changed (r10's views).
 - Three mutants survive. Two change nothing that any input can reach (the
   clear address is already 0 when a clear begins; a pool select register is
   always loaded before it is read), and one is in the stride doubling of the
