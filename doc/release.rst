@@ -1,19 +1,31 @@
-Release 1.0
+Release 1.1
 ===========
 
-Release 1.0 is the ``redwing_nufft`` hard macro for IHP SG13G2 with one
-dispersion lane (``LANES`` = 1), as the chip team receives it. It is commit
-``0b4ea28`` (tag ``v1.0``), whose layout r13 built with one ``make signoff``
-from an empty ``build/``. Its RTL is the one that the specification declares
+Release 1.1 is the ``redwing_nufft`` hard macro for IHP SG13G2 with one
+dispersion lane (``LANES`` = 1), as the chip team receives it. It is tag
+``v1.1``, whose layout r19 built with one ``make signoff`` from an empty
+``build/`` at commit ``1cc2e22``. Later commits up to the tag change only
+records and documents. Its RTL is the one that the specification declares
 frozen, and everything after the RTL is rebuilt by ``make`` from the checkout
 and the installed tools.
 
-Release 1.0 is not signed off in full. Sign-off passed, but the ``clk``
-insertion delay misses the specification's 2.7 ns, and the miss is listed in
-``signoff/pending``. We release the best routed database that passed sign-off,
-as the specification's rule for a target that three attempts have missed
-allows. The tree change that meets the limit on routed layouts (r14) came
-after the release commit and has not yet been through a whole run.
+Release 1.1 is signed off. Sign-off gave SIGNOFF PASS, ``signoff run
+--release`` on the same layout gave SIGNOFF PASS, and every project check
+passed, the ``clk`` insertion delay that release 1.0 missed among them.
+
+Changes from release 1.0
+------------------------
+
+* The ``clk`` tree is shallower, with the buffers in front of the SRAM clock
+  pins kept, and meets the 2.7 ns insertion limit (2.572 ns, against
+  2.852 ns in release 1.0).
+* A diode (``sg13g2_antennanp``) stands beside each driven SRAM input, 432 in
+  all. Sign-off's antenna check passed release 1.0 as well, but a stricter
+  copy of the kit's deck, the project's ``antenna_strict`` check, found five
+  SRAM input gates over the kit's ratio of 200 in release 1.0's layout (worst
+  250.2). Release 1.1 has none.
+* The project's checks include ``antenna_strict`` (``make
+  check-antenna-strict``).
 
 Contents
 --------
@@ -55,14 +67,17 @@ Contents
 Sign-off verdict
 ----------------
 
-r13 gave SIGNOFF PASS (28 passed, DRC with the kit's extra rules among them),
+r19 gave SIGNOFF PASS (28 passed, DRC with the kit's extra rules among them),
 and ``signoff run --release`` on the same layout gave SIGNOFF PASS (29
-passed). Of the project's own checks, the clock-tree check failed on the
-insertion delay (2.852 ns), and the others passed: gated share, power ratio,
-TopMetal2 spacing, the four-state reset simulation and the scan shift
-simulation. The README's table holds the figures, which are r12's as well,
-since r13 rebuilt r12's layout byte for byte. ``runs/r13_clean_run.rst`` is
-the record.
+passed). Every project check passed: floorplan, gated share, power ratio,
+clock tree, TopMetal2 spacing, the four-state reset simulation, the scan shift
+simulation and ``antenna_strict``. The hand-off views passed their read-back.
+The README's table holds the figures, and ``runs/r19_clean_run.rst`` is the
+record.
+
+``signoff/pending`` keeps the ``antenna_strict`` row with a ``tool:`` reason,
+because sign-off's antenna check can't see the gates that the project's check
+covers. The project's check passed on this layout.
 
 Known limitations
 -----------------
@@ -74,17 +89,18 @@ Known limitations
   clock, so the test does not screen for delay faults at 125 MHz.
 * SRAM power is an estimate. It rests on the macro's typical Liberty model
   only, which has no leakage figure, and it is part of the block's sign-off
-  power (54.2 mW at typical in r13).
+  power (50.3 mW at typical in r19).
 * Fast-corner timing of the SRAM paths rests on the macro's fast model at
   -55 C, since IHP gives none at -40 C.
+* Each signal pin is centred on the outline and reaches 0.3 um past it, in the
+  GDS and the abstract alike. The integration notes say what the chip must
+  keep free. A flow change that moves the pins inside has not yet passed a
+  whole run.
+* Hold margin is +0.029 ns at the fast corner, without fill.
 * Three mutants survive the bench. None of them changes anything that an input
-  can reach with ``LANES`` = 1. The table lists them as r08 reported them.
-* The ``clk`` insertion delay is 2.852 ns at the slow corner against 2.7 ns,
-  which the project's clock-tree check measures and ``signoff/pending``
-  lists. Skew is 0.501 ns, within its 0.6 ns. The chip's clock balancing must
-  take the measured delay, which the integration notes give.
+  can reach with ``LANES`` = 1. The table lists them as r19 reported them.
 
-.. list-table:: Surviving mutants, r08
+.. list-table:: Surviving mutants, r19
    :header-rows: 1
 
    * - Mutant
@@ -104,14 +120,12 @@ What was not run
 ----------------
 
 * Density DRC of the block in a chip. Sign-off's DRC ran the kit's deck with
-  its extra rules in r13 (the release-bar run left the extra rules out, as
+  its extra rules in r19 (the release-bar run left the extra rules out, as
   sign-off does for a release of over 10,000 cells), but did not check
-  density. The kit's density deck was run on the bare block of r12, whose
-  layout r13 repeated, for the integration notes, and without fill the block
-  is under the minimum density on most layers.
+  density. The kit's density deck was run on the bare block of r12 for the
+  integration notes, and without fill the block is under the minimum density
+  on most layers. It was not run on r19's GDS.
 * Metal fill. The block ships without it, and the integration notes say how
   the chip fills over it.
 * Timing with fill. The extracted parasitics have no fill in them.
 * Silicon. No part of the block has been made or measured.
-* A whole run of the later tree change. r15 ran it from an empty ``build/``
-  and was stopped in the ECO (``runs/r15_tree_depth_run.rst``).

@@ -20,10 +20,12 @@ stands in for the part of the antenna rules that sign-off's check does not
 see, finds no gate over the kit's ratio of 200. r16's layout, signed off
 before, failed it on four SRAM input gates (worst ratio 251.1).
 
-Release 1.0 is commit `0b4ea28` (tag `v1.0`), signed off by r13 with the
-`clk` insertion delay missed (2.852 ns). The signal pins of every layout so
-far, r19's included, are centred on the outline and reach 0.3 um past it. A
-flow change that places them inside (branch `pins-inside`, run r20 in
+Release 1.1 (tag `v1.1`, `doc/release.rst`) is r19's layout with its
+hand-off views, and `signoff run --release` passed on it. Release 1.0 is
+commit `0b4ea28` (tag `v1.0`), signed off by r13 with the `clk` insertion
+delay missed (2.852 ns). The signal pins of every layout so far, r19's
+included, are centred on the outline and reach 0.3 um past it. A flow change
+that places them inside (branch `pins-inside`, run r20 in
 `runs/r20_pins_inside.rst`) failed sign-off's electrical check through an ECO
 loop on the `scan_en` tree and is not on `main`.
 
@@ -78,9 +80,10 @@ Closed:
 - The floorplan, power grid, scan chains, test-enable trees, the designed
   clock tree, routing, the ECO stage, GDS and the hand-off views with their
   read-back (`make views`, `make views-readback`).
-- Release 1.0 at `0b4ea28` (tag `v1.0`), with the `clk` insertion delay
-  listed as a miss: `signoff run --release` passed on its layout (29 passed),
-  and its views passed their read-back.
+- Release 1.1 (tag `v1.1`), r19's layout from `make signoff` at `1cc2e22`:
+  `signoff run --release` passed on it (29 passed), every project check
+  passed, and its views passed their read-back. Release 1.0 at `0b4ea28`
+  (tag `v1.0`) had the `clk` insertion delay listed as a miss.
 - Sign-off from an empty `build/` with every project check passing: r19
   (`make signoff` at `1cc2e22`) passed every group in both modes at three
   corners, DRC with the kit's extra rules among them: SIGNOFF PASS. Its ECO
@@ -109,7 +112,6 @@ Open:
   that counts protection layer by layer, and stands in for that part. It
   passes on r19's layout, and found five SRAM input gates over the ratio on
   r13's GDS (release 1.0) and four on r16's.
-- Release of r19's layout: release 1.0 is still r13's.
 - Signal pins reach 0.3 um past the outline in every layout so far. The fix
   on branch `pins-inside` (r20) needs the ECO loop below mended and a new
   whole run.
