@@ -216,3 +216,12 @@ Overflow is from global routing, and area is the standard-cell area.
      - 0
      - not run; electrical failed (10 slew, 1 capacitance pin on the ``scan_en`` tree)
      - not read
+   * - r21, tree stage in a fixed order, twice on r19's placement
+     - ``021ba0f`` (branch ``tree-order``)
+     - tree stage only; both databases byte for byte the same, r19's cells at r19's places
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read

@@ -121,8 +121,11 @@ Open:
   on the new net, and the next round finds the `buf_1` over its slew limit
   (`runs/r20_pins_inside.rst`). Sign-off counts diodes as capacitance only.
 - The tree stage's database differs from run to run on the same placement
-  (checksums `43db65ab`, `c2d72a37`, `31cc53af` in r16, r18, r19) although
-  its log is the same, so the layouts after it differ too. Not traced.
+  (checksums `43db65ab`, `c2d72a37`, `31cc53af` in r16, r18, r19), so the
+  layouts after it differ too. The balance step sorted odb handles, whose
+  names hold memory addresses. The fix on branch `tree-order` gave the same
+  database twice (r21, `runs/r21_tree_order.rst`), but has not been through
+  a whole run, so `main` keeps the old order.
 - The ECO's clock-pin slew repair puts one `sg13g2_buf_4` on each slow net.
   In r15 that left SRAM clock pins at up to 0.232 ns at typical, and each
   round added a stage. The tree now keeps those pins fast (in r19 no SRAM
