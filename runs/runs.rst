@@ -225,3 +225,12 @@ Overflow is from global routing, and area is the standard-cell area.
      - not run
      - not run
      - not read
+   * - r22, ``make signoff`` from an empty ``build/`` with pins inside, the tree order, seven-load ``scan_en`` nets and 25% repair margin
+     - ``f535117`` (branch ``r22``)
+     - GDS after two ECO rounds (30 and 0 nets), whole sign-off run; every project check passed but antenna_strict (4 gate polygons, worst ratio 200.7); clk 2.626 ns, skew 0.527 ns
+     - +0.082 (sign-off)
+     - 0
+     - +0.028 (sign-off)
+     - 0
+     - pass (sign-off, with the extra rules); SIGNOFF PASS
+     - 61.8% of the core

@@ -23,11 +23,16 @@ before, failed it on four SRAM input gates (worst ratio 251.1).
 Release 1.1 (tag `v1.1`, `doc/release.rst`) is r19's layout with its
 hand-off views, and `signoff run --release` passed on it. Release 1.0 is
 commit `0b4ea28` (tag `v1.0`), signed off by r13 with the `clk` insertion
-delay missed (2.852 ns). The signal pins of every layout so far, r19's
-included, are centred on the outline and reach 0.3 um past it. A flow change
-that places them inside (branch `pins-inside`, run r20 in
-`runs/r20_pins_inside.rst`) failed sign-off's electrical check through an ECO
-loop on the `scan_en` tree and is not on `main`.
+delay missed (2.852 ns). The signal pins of every layout on `main`, r19's
+included, are centred on the outline and reach 0.3 um past it.
+
+Branch `r22` (commit `f535117`, run r22 in `runs/r22_clean_run.rst`) places
+the pins inside the outline, fixes the tree stage's order, mends the ECO loop
+of r20 and repairs with margin in the flow. Its `make signoff` from an empty
+`build/` gave SIGNOFF PASS, and every project check passed but
+`antenna_strict`, which found 4 gate polygons at a ratio of 200.2 to 200.7
+against the kit's 200. The branch is therefore not on `main`, and r19 stays
+the signed-off layout.
 
 The whole flow runs from the checkout with `make signoff`: synthesis, scan,
 the designed clock tree, routing, ECO rounds on the routed database against
@@ -112,20 +117,29 @@ Open:
   that counts protection layer by layer, and stands in for that part. It
   passes on r19's layout, and found five SRAM input gates over the ratio on
   r13's GDS (release 1.0) and four on r16's.
-- Signal pins reach 0.3 um past the outline in every layout so far. The fix
-  on branch `pins-inside` (r20) needs the ECO loop below mended and a new
-  whole run.
-- The ECO does not converge on r20's layout. The shift session's
-  `repair_design` counts an antenna diode as a ninth load on a `scan_en` tree
-  net and inserts an `sg13g2_buf_1`, the ECO's antenna repair puts a diode
-  on the new net, and the next round finds the `buf_1` over its slew limit
-  (`runs/r20_pins_inside.rst`). Sign-off counts diodes as capacitance only.
-- The tree stage's database differs from run to run on the same placement
-  (checksums `43db65ab`, `c2d72a37`, `31cc53af` in r16, r18, r19), so the
-  layouts after it differ too. The balance step sorted odb handles, whose
-  names hold memory addresses. The fix on branch `tree-order` gave the same
-  database twice (r21, `runs/r21_tree_order.rst`), but has not been through
-  a whole run, so `main` keeps the old order.
+- Branch `r22` fails the project's `antenna_strict` check on one net of the
+  sequencer (`u_sequencer.g_set[1].address[6]`): the router's antenna repair
+  left it at a ratio of 199.98 of 200 on Metal4 as the cell views count it,
+  and the drawn gates are a little smaller, so the kit's deck counted layer by
+  layer reads 200.7. Sign-off's antenna check and OpenROAD's pass it. The fix
+  planned is a ratio margin in the router's antenna repair, and it needs a
+  whole run. Until then the branch's other fixes are off `main`:
+  - Signal pins reach 0.3 um past the outline in every layout on `main`. On
+    the branch they lie inside it (r22; r20 first showed it).
+  - On `main` the ECO can loop: on r20's layout the shift session's
+    `repair_design` counted an antenna diode as a ninth load on a `scan_en`
+    tree net, buffered it, and the new net got a diode again
+    (`runs/r20_pins_inside.rst`). On the branch the tree and the ECO's own
+    buffers take at most seven loads a net, and r22's ECO ended after two
+    rounds (30 and 0 nets).
+  - On `main` the tree stage's database differs from run to run on the same
+    placement (checksums `43db65ab`, `c2d72a37`, `31cc53af` in r16, r18,
+    r19), since the balance step sorted odb handles. On the branch it sorts
+    by name; a second copy of r22's placement gave the same tree database,
+    and a second `make gds` at `f535117` gave the same floorplan, placement,
+    tree, routed and final databases as r22 (the global-route databases
+    differ in bytes but not in their DEF or route guides, and `strmcmp`
+    finds the two GDS layouts identical).
 - The ECO's clock-pin slew repair puts one `sg13g2_buf_4` on each slow net.
   In r15 that left SRAM clock pins at up to 0.232 ns at typical, and each
   round added a stage. The tree now keeps those pins fast (in r19 no SRAM
@@ -135,7 +149,11 @@ Open:
   The base layout reaches sign-off with setup and hold met but a few slew and
   capacitance misses before any ECO (r19: +0.136 ns, +0.032 ns, 17 slew and
   11 capacitance misses), against -0.621 ns before the fit. The first ECO round
-  repairs them; the flow alone does not yet reach sign-off clean.
+  repairs them; the flow alone does not yet reach sign-off clean on `main`.
+  On branch `r22` the flow repairs to 75% of each slew and capacitance limit,
+  and r22's base layout read no setup, hold or electrical miss in `func` on
+  sign-off's extraction (+0.144 ns, +0.034 ns); in `shift` its one miss was
+  the hold of `scan_en` (-0.095 ns), which the flow leaves to the ECO.
 - The Liberty models' port checks: at the slow corner 18 checks of `smp_*`
   and `bin_ready` read up to 0.27 ns (3.4% of the period) more slack than the
   netlist in r19's views (0.30 ns in r12's), since the model's check arcs
