@@ -134,7 +134,9 @@ the same floorplan, placement and tree databases as r22 (``ae81a12f``,
 (``858a390f`` against ``17cd4a95``), but the DEF and route guides written from
 the two are identical. The routed and final databases are the same byte for
 byte (``1c0e9d07``, ``59921aeb``), and ``strmcmp`` finds the two GDS layouts
-identical; the GDS files differ only in bytes outside the layout.
+identical; the GDS files differ only in bytes outside the layout. ``make
+eco`` in the same clone then ran two rounds that touched 30 and 0 nets, as
+r22's did, and wrote the same final database byte for byte (``bbccc8ad``).
 
 Sign-off
 --------
@@ -254,9 +256,24 @@ antenna check, with the kit's deck, passes the gate, since it counts the drain
 on every layer once it is on the net.
 
 The check is not changed. The miss stands for r22, and r22 does not replace
-r19 as the signed-off layout. The fix is a margin in the router's antenna
-repair (``repair_antennas -ratio_margin``, at global route and in the ECO), so
-that no net ends at the limit as the cell views count it. It needs a whole run.
+r19 as the signed-off layout.
+
+A first fix did not work. Commits ``3138d86`` and ``1d9a396`` on the branch
+ran ``repair_antennas -ratio_margin 10`` after the stock repair at global
+route, after detailed routing (routing again whenever it added a diode) and
+in the ECO. From r22's tree database, at 8 threads, the margin found no net
+at global route and none after detailed routing::
+
+    [INFO GRT-0012] Found 0 antenna violations.
+    antenna margin: 0 diodes after detailed routing
+
+although the routed net stood at 199.98 of 200 as before; the routed
+database's DEF was r22's. The option did not reach this cumulative ratio, and
+commit ``c127205`` takes the hooks out again. The fix still to try is to make
+the router count with less gate area than the cell views give, so that it
+repairs before the drawn gates reach the limit, or to put a diode beside
+each gate whose cumulative ratio in ``check_antennas -verbose`` is within a
+margin of its limit. Either needs a whole run.
 
 Release bars and views
 ----------------------

@@ -121,9 +121,10 @@ Open:
   sequencer (`u_sequencer.g_set[1].address[6]`): the router's antenna repair
   left it at a ratio of 199.98 of 200 on Metal4 as the cell views count it,
   and the drawn gates are a little smaller, so the kit's deck counted layer by
-  layer reads 200.7. Sign-off's antenna check and OpenROAD's pass it. The fix
-  planned is a ratio margin in the router's antenna repair, and it needs a
-  whole run. Until then the branch's other fixes are off `main`:
+  layer reads 200.7. Sign-off's antenna check and OpenROAD's pass it.
+  `repair_antennas -ratio_margin 10` did not reach that ratio (tried on the
+  branch and taken out again, `runs/r22_clean_run.rst`). Until a fix passes a
+  whole run, the branch's other fixes are off `main`:
   - Signal pins reach 0.3 um past the outline in every layout on `main`. On
     the branch they lie inside it (r22; r20 first showed it).
   - On `main` the ECO can loop: on r20's layout the shift session's
@@ -136,10 +137,10 @@ Open:
     placement (checksums `43db65ab`, `c2d72a37`, `31cc53af` in r16, r18,
     r19), since the balance step sorted odb handles. On the branch it sorts
     by name; a second copy of r22's placement gave the same tree database,
-    and a second `make gds` at `f535117` gave the same floorplan, placement,
-    tree, routed and final databases as r22 (the global-route databases
-    differ in bytes but not in their DEF or route guides, and `strmcmp`
-    finds the two GDS layouts identical).
+    and a second `make gds` and `make eco` at `f535117` gave the same
+    floorplan, placement, tree, routed, final and ECO databases as r22 (the
+    global-route databases differ in bytes but not in their DEF or route
+    guides, and `strmcmp` finds the two base GDS layouts identical).
 - The ECO's clock-pin slew repair puts one `sg13g2_buf_4` on each slow net.
   In r15 that left SRAM clock pins at up to 0.232 ns at typical, and each
   round added a stage. The tree now keeps those pins fast (in r19 no SRAM
