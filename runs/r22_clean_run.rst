@@ -273,7 +273,30 @@ commit ``c127205`` takes the hooks out again. The fix still to try is to make
 the router count with less gate area than the cell views give, so that it
 repairs before the drawn gates reach the limit, or to put a diode beside
 each gate whose cumulative ratio in ``check_antennas -verbose`` is within a
-margin of its limit. Either needs a whole run.
+margin of its limit. Either needs a whole run. On r22's final database,
+``check_antennas -verbose`` (one minute, 200 MB of report) gives these
+counts of input pins by their worst cumulative area ratio against its limit:
+
+.. list-table:: Input pins near their cumulative antenna limit, r22 final database
+   :header-rows: 1
+
+   * - Over
+     - Pins
+     - Nets
+   * - 99%
+     - 2
+     - 1 (the net that the check missed)
+   * - 95%
+     - 4
+     - 3
+   * - 90%
+     - 19
+     - 17
+   * - 80%
+     - 56
+     - 49
+
+So a diode beside each gate over 95% of its limit would take four diodes.
 
 Release bars and views
 ----------------------
