@@ -249,9 +249,11 @@ same thing from the cell views and passes it by a hair::
 
 The flop's drain joins the gates' part of the net only on Metal5, where the
 limit rises with the diffusion. Up to Metal4 the router's antenna repair left
-the net at 199.98, with no margin, and its ratio takes the gate area of the
-cell view (``ANTENNAGATEAREA 0.1807`` for ``B_N``), which is a little larger
-than the drawn gate that the deck measures; so the deck reads 200.7. Sign-off's
+the net at 199.98, with no margin. Its ratio takes the gate area of the cell
+view (``ANTENNAGATEAREA 0.1807`` for ``B_N``) and the metal of the routed
+database, where the deck measures the drawn gate and the GDS; the two counts
+differ by 0.36% here. We did not measure which of the two areas differs.
+Sign-off's
 antenna check, with the kit's deck, passes the gate, since it counts the drain
 on every layer once it is on the net.
 

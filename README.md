@@ -120,8 +120,8 @@ Open:
 - Branch `r22` fails the project's `antenna_strict` check on one net of the
   sequencer (`u_sequencer.g_set[1].address[6]`): the router's antenna repair
   left it at a ratio of 199.98 of 200 on Metal4 as the cell views count it,
-  and the drawn gates are a little smaller, so the kit's deck counted layer by
-  layer reads 200.7. Sign-off's antenna check and OpenROAD's pass it.
+  and the kit's deck counted layer by layer reads 200.7 on the drawn layout.
+  Sign-off's antenna check and OpenROAD's pass it.
   `repair_antennas -ratio_margin 10` did not reach that ratio (tried on the
   branch and taken out again, `runs/r22_clean_run.rst`). Until a fix passes a
   whole run, the branch's other fixes are off `main`:
