@@ -299,6 +299,17 @@ counts of input pins by their worst cumulative area ratio against its limit:
      - 49
 
 So a diode beside each gate over 95% of its limit would take four diodes.
+We tried that by script on a copy of r22's routed base database (not in the
+repository): the four diodes went in with at most 9.1 um of displacement,
+and the router ran again over the touched nets. The two gates that the check
+missed then had the diodes' protection (limit 93,264), but the rerouted net
+left another of its gates, ``_213628_/B``, at 229.05 of 200 on Metal4, which
+OpenROAD's own check reports::
+
+    [INFO ANT-0002] Found 1 net violations.
+
+A step of this kind must therefore repeat, with the stock repair, until both
+counts are clean, and it has to be part of a whole run.
 
 Release bars and views
 ----------------------
