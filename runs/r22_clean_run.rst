@@ -299,8 +299,8 @@ counts of input pins by their worst cumulative area ratio against its limit:
      - 49
 
 So a diode beside each gate over 95% of its limit would take four diodes.
-We tried that by script on a copy of r22's routed base database (not in the
-repository): the four diodes went in with at most 9.1 um of displacement,
+We tried that on r22's routed base database with ``runs/r22_antenna_diodes.tcl``
+(an experiment, not part of the flow): the four diodes went in with at most 9.1 um of displacement,
 and the router ran again over the touched nets. The two gates that the check
 missed then had the diodes' protection (limit 93,264), but the rerouted net
 left another of its gates, ``_213628_/B``, at 229.05 of 200 on Metal4, which
