@@ -110,9 +110,13 @@ the block is one level with no hardened partition.
 
 Open:
 - `signoff/pending` keeps one row, `antenna_strict`, with a `tool:` reason.
-  Sign-off's antenna check runs the kit's deck, which counts a gate as
-  protected on every layer once any diffusion is on its net, so it can't see
-  what the diodes were added for. The project's `antenna_strict` check
+  Sign-off's antenna check is OpenROAD's `check_antennas` on the final
+  database, which takes the gate areas of the cell and SRAM views, and its
+  DRC runs no antenna deck. The kit's own antenna deck counts a gate as
+  protected on every layer once any diffusion is on its net. Neither can see
+  what the diodes were added for. Tried again with signoff 1.6d on r22's
+  layout: its antenna check passed (0 nets) where the project's check found
+  four gate polygons over the ratio. The project's `antenna_strict` check
   (`make check-antenna-strict`) runs a copy of that deck, made at run time,
   that counts protection layer by layer, and stands in for that part. It
   passes on r19's layout, and found five SRAM input gates over the ratio on
