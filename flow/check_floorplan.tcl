@@ -130,6 +130,23 @@ proc pin_side {bterm} {
   return inside
 }
 
+# Every pin shape lies within the outline, so that the abstract's pins stay inside its SIZE.
+set outside {}
+set pins 0
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      incr pins
+      if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] \
+          || [$box yMax] > [$die yMax]} {
+        lappend outside [$bterm getName]
+      }
+    }
+  }
+}
+check [expr {![llength $outside]}] "pin shapes within the outline ($pins shapes[expr {[llength $outside] ? \
+  ", [llength $outside] past it: [lrange $outside 0 4]" : ""}])"
+
 set placed_pins [dict create]
 set missed_pins [dict create]
 foreach bterm [$block getBTerms] {

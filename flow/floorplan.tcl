@@ -64,18 +64,23 @@ dict for {set_index set_banks} $banks {
 }
 
 # PINS
+# A location on the edge centres the pin on it, half outside the outline. -force_to_die_boundary moves it
+# inward, onto the nearest track.
 proc place_pin_row {ports edge first pitch} {
   set block [ord::get_db_block]
   set die_x1 [expr {[[$block getDieArea] xMax] / double([$block getDbUnitsPerMicron])}]
   set die_y1 [expr {[[$block getDieArea] yMax] / double([$block getDbUnitsPerMicron])}]
+  set layer [expr {$edge in {west east} ? "Metal3" : "Metal2"}]
+  set size [expr {$edge in {west east} ? {0.60 0.30} : {0.30 0.60}}]
   set position $first
   foreach port $ports {
     switch $edge {
-      west  { place_pin -pin_name $port -layer Metal3 -location [list 0 $position] -pin_size {0.60 0.30} }
-      east  { place_pin -pin_name $port -layer Metal3 -location [list $die_x1 $position] -pin_size {0.60 0.30} }
-      north { place_pin -pin_name $port -layer Metal2 -location [list $position $die_y1] -pin_size {0.30 0.60} }
-      south { place_pin -pin_name $port -layer Metal2 -location [list $position 0] -pin_size {0.30 0.60} }
+      west  { set location [list 0 $position] }
+      east  { set location [list $die_x1 $position] }
+      north { set location [list $position $die_y1] }
+      south { set location [list $position 0] }
     }
+    place_pin -pin_name $port -layer $layer -location $location -pin_size $size -force_to_die_boundary
     set position [expr {$position + $pitch}]
   }
 }

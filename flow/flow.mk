@@ -139,7 +139,8 @@ REPORT_SDC ?= $(PLACED_ODB:.odb=.sdc)
 report-ports:
 	REPORT_ODB=$(REPORT_ODB) REPORT_SDC=$(REPORT_SDC) openroad -exit -no_splash -no_init $(FLOW_PROJECT)/flow/report_ports.tcl
 
-# The floorplan check must fail on a copy with one bank turned the wrong way.
+# The floorplan check must fail on a copy with one bank turned the wrong way, and on one with a pin past the
+# outline.
 .PHONY: floorplan-check-bad
 floorplan-check-bad: place
 	mkdir -p $(FLOW_PROJECT)/build/checks/bad
@@ -148,3 +149,8 @@ floorplan-check-bad: place
 	! PLACED_ODB=$(FLOW_PROJECT)/build/checks/bad/rotated.odb openroad -exit -no_splash -no_init \
 		$(FLOW_PROJECT)/flow/check_floorplan.tcl > $(FLOW_PROJECT)/build/checks/bad/floorplan.log
 	grep "FAIL s1b2 orientation R0, MX wanted" $(FLOW_PROJECT)/build/checks/bad/floorplan.log
+	PLACED_ODB=$(PLACED_ODB) BAD_ODB=$(FLOW_PROJECT)/build/checks/bad/pin_outside.odb \
+		openroad -exit -no_splash -no_init $(FLOW_PROJECT)/flow/pin_outside.tcl
+	! PLACED_ODB=$(FLOW_PROJECT)/build/checks/bad/pin_outside.odb openroad -exit -no_splash -no_init \
+		$(FLOW_PROJECT)/flow/check_floorplan.tcl > $(FLOW_PROJECT)/build/checks/bad/pin_outside.log
+	grep "FAIL pin shapes within the outline (226 shapes, 1 past it: clk)" $(FLOW_PROJECT)/build/checks/bad/pin_outside.log

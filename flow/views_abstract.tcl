@@ -70,7 +70,7 @@ if {[$master getWidth] != [$outline dx] || [$master getHeight] != [$outline dy]}
 
 # SIGNAL PINS
 # Every bit of every netlist port must be a pin of the placed block, on the layer and at the place of the
-# layout's own pin, and must touch the outline.
+# layout's own pin, and must touch the outline from inside.
 set bits {}
 foreach port $ports {
   lassign $port name direction high low
@@ -133,6 +133,9 @@ foreach bit $bits {
     miss "$name is not where the layout has it"
   } elseif {!$edge} {
     miss "$name does not reach the outline"
+  } elseif {[$box xMin] < 0 || [$box yMin] < 0 || [$box xMax] > [$master getWidth] \
+      || [$box yMax] > [$master getHeight]} {
+    miss "$name reaches past the outline"
   } else {
     incr placed
   }
