@@ -101,6 +101,20 @@ proc add_delay {iterm lead} {
   }
 }
 
+# Odb handles name memory addresses, so lists of them are ordered by name. The order decides which delay cell
+# is inserted first, and with it every later instance name.
+proc object_name {object} {
+  if {[string match *dbITerm* $object]} {
+    return "[[$object getInst] getName]/[[$object getMTerm] getName]"
+  }
+  return [$object getName]
+}
+
+proc by_name {objects} {
+  set keyed [lmap object [lsort -unique $objects] {list [object_name $object] $object}]
+  return [lmap item [lsort -index 0 $keyed] {lindex $item 1}]
+}
+
 proc clock_arrivals {} {
   sta::worst_slack_cmd max
   set arrivals [dict create]
@@ -140,7 +154,7 @@ foreach margin {0.12 0.05 0.0 0.0} {
   }
 
   set before $::delay_cells
-  set nodes [dict keys $roots]
+  set nodes [by_name [dict keys $roots]]
   while {[llength $nodes] > 0} {
     set nodes [lassign $nodes node]
     if {[dict exists $arrivals $node]} {
@@ -155,7 +169,7 @@ foreach margin {0.12 0.05 0.0 0.0} {
     if {$lead <= $latest - [dict get $latest_node $node] - 0.06} {
       add_delay [clock_input $node] [expr {$lead - $margin}]
     } else {
-      lappend nodes {*}[lsort -unique [dict get $children $node]]
+      lappend nodes {*}[by_name [dict get $children $node]]
     }
   }
   set values [dict values [clock_arrivals]]
