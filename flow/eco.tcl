@@ -299,7 +299,7 @@ proc pins_centre {iterms} {
   return [list $x $y]
 }
 proc load_groups {iterms} {
-  if {[llength $iterms] <= 8} {
+  if {[llength $iterms] <= 7} {
     return [list $iterms]
   }
   set keyed [lmap iterm $iterms {list {*}[pins_centre [list $iterm]] $iterm}]
@@ -338,8 +338,9 @@ proc fix_electrical {} {
   }
 }
 
-# A driver is sized up a step, or, without a larger size, gets buffers that take over its load, at most eight
-# pins each (the kit's fanout limit), each at the centre of its pins. The driver's net keeps its extracted wire
+# A driver is sized up a step, or, without a larger size, gets buffers that take over its load, at most seven
+# pins each (the kit's fanout limit of eight, less one for an antenna diode that the round's antenna repair may
+# add and that OpenSTA counts as a load), each at the centre of its pins. The driver's net keeps its extracted wire
 # until the next round, so it still reads as overloaded here and is buffered only once. Returns what was done.
 proc mend_driver {driver} {
   set cell [get_cells -of_objects $driver]

@@ -1,12 +1,14 @@
 # TEST ENABLE TREES
 # scan_en reaches the scan enable of every flop and the test enable of every clock gate, and test_mode the reset
 # bypass. Each gets a buffer tree here, at global placement, once the chains are stitched: the sinks are split
-# along the longer side of their spread until each group holds at most eight (the kit's fanout limit), a buffer
-# stands at the centre of each group, and the buffers are grouped again in the same way until the port drives at
-# most eight. Detailed placement legalizes the buffers, and repair_design then sizes them for slew and
+# along the longer side of their spread until each group holds at most seven, a buffer stands at the centre of
+# each group, and the buffers are grouped again in the same way until the port drives at most seven. Seven and
+# not the kit's fanout limit of eight: OpenSTA counts an antenna diode as a load, so a net of eight that routing
+# later gives a diode reads as nine, and repair_design then buffers it after routing, where the new net may get a
+# diode again. Detailed placement legalizes the buffers, and repair_design then sizes them for slew and
 # capacitance at both corners.
 namespace eval scan_tree {
-  variable fanout 8
+  variable fanout 7
 
   proc centre {iterm} {
     set box [[$iterm getInst] getBBox]
@@ -31,6 +33,7 @@ namespace eval scan_tree {
   }
 
   proc build {port} {
+    variable fanout
     set block [ord::get_db_block]
     set root [[$block findBTerm $port] getNet]
     set sinks {}
@@ -41,8 +44,8 @@ namespace eval scan_tree {
     }
     set level 0
     set buffers 0
-    while {[llength $sinks] > 8} {
-      # Leaves drive up to eight nearby pins; the levels above span more of the core and get a stronger cell.
+    while {[llength $sinks] > $fanout} {
+      # Leaves drive up to seven nearby pins; the levels above span more of the core and get a stronger cell.
       set master [[ord::get_db] findMaster [expr {$level == 0 ? "sg13g2_buf_2" : "sg13g2_buf_4"}]]
       set next {}
       set index 0
