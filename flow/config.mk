@@ -70,6 +70,13 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # global route, and hold came out 50 ps under the global route estimate. Both are repaired with margin.
 export SETUP_SLACK_MARGIN = 0.5
 export HOLD_SLACK_MARGIN = 0.1
+# Routed wires also load their drivers more than the global-route estimate does. On r19's base layout, the 28
+# pins that sign-off's extraction found over their slew or capacitance limit before the ECO read 3 to 35% more
+# slew routed than estimated at global route (mostly sg13g2_o21ai_1 and sg13g2_mux2_1 driving long wires, whose
+# estimate was already 2.24 to 2.42 ns of the 2.51 ns limit). repair_design at placement and global route
+# therefore repairs to three quarters of each slew and capacitance limit.
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 25
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
