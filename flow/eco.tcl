@@ -494,8 +494,8 @@ if {$touched > 0} {
   set route_args [list -output_drc $reports/route_drc.rpt -output_maze $reports/maze.log -verbose 1]
   detailed_route {*}$route_args
   set rounds 0
-  while {[check_antennas] && $rounds < 3} {
-    repair_antennas
+  # As in the flow, antenna repair keeps 10% below each ratio limit (antenna_margin.tcl).
+  while {$rounds < 3 && [repair_antennas -ratio_margin 10]} {
     detailed_route {*}$route_args
     incr rounds
   }
