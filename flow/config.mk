@@ -83,9 +83,6 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_route.tcl
-# Antenna repair keeps 10% below each ratio limit (antenna_margin.tcl, antenna_route.tcl).
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna_margin.tcl
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/antenna_route.tcl
 
 # FINISH
 # Decap cells placed after routing break Metal1 spacing on this kit.

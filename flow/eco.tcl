@@ -472,15 +472,6 @@ foreach inst $locked {
 check_placement -verbose
 
 # ROUTING OF THE TOUCHED NETS
-proc antenna_diodes {} {
-  set count 0
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
-      incr count
-    }
-  }
-  return $count
-}
 set touched 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -503,14 +494,8 @@ if {$touched > 0} {
   set route_args [list -output_drc $reports/route_drc.rpt -output_maze $reports/maze.log -verbose 1]
   detailed_route {*}$route_args
   set rounds 0
-  # As in the flow, antenna repair keeps 10% below each ratio limit, and the router runs again while a repair
-  # inserts diodes (antenna_route.tcl).
-  while {$rounds < 3} {
-    set before [antenna_diodes]
-    repair_antennas -ratio_margin 10
-    if {[antenna_diodes] == $before} {
-      break
-    }
+  while {[check_antennas] && $rounds < 3} {
+    repair_antennas
     detailed_route {*}$route_args
     incr rounds
   }
