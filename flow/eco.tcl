@@ -26,6 +26,9 @@ foreach library [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib ${sram}_typ
   read_liberty -corner typ $library
 }
 read_db $::env(ECO_INPUT)
+# The routed database carries the antenna rules at 95% of the kit's from global routing; this only reports them.
+source $project/flow/antenna_margin.tcl
+antenna_margin 0.95
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]

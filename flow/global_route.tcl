@@ -7,6 +7,12 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
+# ANTENNA RULES
+# The repair after global and after detailed routing, and the ECO's, work to 95% of the kit's ratios
+# (antenna_margin.tcl).
+source [file join [file dirname [info script]] antenna_margin.tcl]
+antenna_margin 0.95
+
 # SRAM INPUT DIODES
 # The kit's antenna deck counts a gate as protected on every layer once any diffusion is on its net, and the
 # router's check takes its areas from the SRAM view, which gives ratios 12 to 24 times lower than the macro's layout.
