@@ -8,17 +8,19 @@ registers and ordering rules are in the Interface note, and the derivations
 behind the budgets are in the specification.
 
 Measured figures below come from the runs that each table's title names: r08
-(after two ECO rounds), r12 (after three ECO rounds) and r19. r12's and r19's
-layouts have the same outline, pins and supply pin shapes as r08's. Release 1.0
-is r13's layout, which a ``make signoff`` from an empty ``build/`` rebuilt
-identical to r12's database, so the r12 figures are release 1.0's. r19 is the
-layout of release 1.1. Each topic has one table, so that a later run replaces a
+(after two ECO rounds), r12 (after three ECO rounds), r19 and r23. r12's and
+r19's layouts have the same outline, pins and supply pin shapes as r08's. r23's
+has the same outline, supply pin shapes and pin positions along each edge, but
+its signal pins lie inside the outline. Release 1.0 is r13's layout, which a
+``make signoff`` from an empty ``build/`` rebuilt identical to r12's database,
+so the r12 figures are release 1.0's. r19 is the layout of release 1.1, and r23
+that of release 1.2. Each topic has one table, so that a later run replaces a
 table as a whole.
 
 Outline and abstract
 --------------------
 
-.. list-table:: Outline and abstract, r08, r12 and r19
+.. list-table:: Outline and abstract, r23
    :header-rows: 1
 
    * - Item
@@ -32,8 +34,8 @@ Outline and abstract
        at the southwest corner.
    * - Signal pins
      - Metal2 on the north and south edges, Metal3 on the west and east edges,
-       0.60 x 0.30 um, centred on the outline, so that each reaches 0.3 um
-       past it
+       0.60 um deep and 0.30 um wide, inside the outline, each touching its
+       edge
    * - Supply pins
      - TopMetal1 only
    * - Obstructions
@@ -47,20 +49,21 @@ The area above the SRAM macros is treated like the rest of the block. The chip
 can't route through the block below TopMetal2, and it reaches the supply pins
 only by TopVia2 from its own TopMetal2.
 
-Each signal pin is centred on the outline, in the layout and in the abstract
-alike (``clk`` spans x -0.3 to 0.3 um). The chip must keep 0.3 um free around
-the outline, or more where its own spacing rules ask for it. A flow change that
-places the pins one track inside the outline exists but has not yet passed a
-whole run (``runs/r20_pins_inside.rst``).
+Each signal pin lies inside the outline and touches its edge, in the layout
+and in the abstract alike (``clk`` spans x 0 to 0.6 um). The chip connects at
+the edge and needs no room past the outline for the pins. In releases 1.0 and
+1.1 (r08 to r19) each pin was centred on the outline and reached 0.3 um past
+it (``runs/r20_pins_inside.rst``, ``runs/r23_clean_run.rst``).
 
 Pins
 ----
 
-Positions are pin centres in um from the lower-left corner of the die. Buses
+Positions are pin centres along the edge in um from the lower-left corner of
+the die; in r23 each centre lies 0.3 um inside the edge. Buses
 run with bit 0 first, from south to north on the west and east edges and from
 west to east on the north and south edges.
 
-.. list-table:: Pin map, r08, r12 and r19 layouts
+.. list-table:: Pin map, r08, r12, r19 and r23 layouts
    :header-rows: 1
 
    * - Edge
@@ -109,7 +112,7 @@ supply is connected to ``VDD`` inside the block. Both rails leave the block as
 vertical TopMetal1 straps over the full height, and nothing of the block is on
 TopMetal2.
 
-.. list-table:: Supply pins and static IR drop, r19
+.. list-table:: Supply pins and static IR drop, r23
    :header-rows: 1
 
    * - Rail
@@ -118,21 +121,21 @@ TopMetal2.
    * - ``VDD``
      - 34 shapes, 5 um wide, y 6.18 to 1,634.34. 32 straps from x 40.93 at a
        pitch of 75.6 um, and the ring's sides at x 3.66 and 2,457.10
-     - 0.812 mV, 0.07%
+     - 0.855 mV, 0.07%
    * - ``VSS``
      - 34 shapes, 5 um wide. 32 straps from x 30.93 at a pitch of 75.6 um
        (y 6.18 to 1,634.34), and the ring's sides at x 10.66 and 2,450.10
        (y 13.18 to 1,627.34)
-     - 0.924 mV, 0.08%
+     - 0.935 mV, 0.08%
 
-The drop is static, at 1.20 V, with the 50.3 mW of r19's sign-off power (at
+The drop is static, at 1.20 V, with the 50.5 mW of r23's sign-off power (at
 typical, SRAMs included), and with ideal supplies at every one of the 34 pin
 shapes of each rail. The chip must therefore connect every shape of both rails.
 A horizontal TopMetal2 strap crosses all of them, so each strap of the chip's
 grid over the block should drop a TopVia2 at every crossing of its rail.
 
 The specification allows 3% of static drop on each rail, and the chip's drop to
-the pins adds to the block's. With r19's figures the chip may use up to 2.93%
+the pins adds to the block's. With r23's figures the chip may use up to 2.93%
 on ``VDD`` and 2.92% on ``VSS`` between its supply and the block's pins.
 
 TopMetal2 belongs to the chip. Its straps and rings over the block must keep
@@ -141,7 +144,7 @@ wider than 5 um and they run side by side for more than 50 um (inductor regions
 excepted). Our TopMetal2 check measures this rule on a GDS. It merges the
 TopMetal2 shapes, takes as wide whatever survives shrinking and regrowing by
 2.5 um, and reports every pair of edges closer than 5 um between a line and a
-wide part over a run longer than 50 um. On r19's GDS it finds no TopMetal2
+wide part over a run longer than 50 um. On r23's GDS it finds no TopMetal2
 shape at all, so the rule binds only the chip's straps. The chip can run the
 same check on its own GDS with ``make check-tm2-spacing FINAL_GDS=...``.
 
@@ -153,7 +156,7 @@ Clocks
 needs no timing between them at the block's pins. In a test both pins take the
 40 ns test clock.
 
-.. list-table:: Clock insertion delay and skew, r19
+.. list-table:: Clock insertion delay and skew, r23
    :header-rows: 1
 
    * - Clock
@@ -166,25 +169,26 @@ needs no timing between them at the block's pins. In a test both pins take the
    * - ``clk``
      - 8.0 ns, 40 ns
      - 6,675
-     - 2.572 ns
-     - 0.468 ns
-     - 1.141 ns
-     - 0.248 ns
+     - 2.627 ns
+     - 0.541 ns
+     - 1.161 ns
+     - 0.267 ns
    * - ``hclk``
      - 20.0 ns, 40 ns
      - 102
-     - 0.735 ns
-     - 0.190 ns
-     - 0.325 ns
-     - 0.086 ns
+     - 0.726 ns
+     - 0.187 ns
+     - 0.323 ns
+     - 0.085 ns
 
-The project's clock-tree check takes these on r19's layout with r19's sign-off
+The project's clock-tree check takes these on r23's layout with r23's sign-off
 parasitics. Insertion delay is the latest arrival at any register or SRAM clock
 pin, with the 5% late derate, and skew is the spread between the latest and
 earliest of those arrivals. The figures are the same in both modes. The
 specification allows 2.7 ns of insertion delay and 0.6 ns of skew, and both
 clocks are within them. Release 1.0 (r12's and r13's layout) had 2.852 ns of
-``clk`` insertion delay and 0.501 ns of skew. For balancing the eight engines,
+``clk`` insertion delay and 0.501 ns of skew, release 1.1 (r19) 2.572 ns and
+0.468 ns. For balancing the eight engines,
 the chip can take the ``clk`` pin of each as a sink with the insertion delay
 above, since all eight are the same layout.
 
@@ -236,7 +240,7 @@ Test
 The block has full scan in eight chains, with no lock-up latches. Every flop is
 on a chain.
 
-.. list-table:: Scan chains, r12 and r19
+.. list-table:: Scan chains, r12, r19 and r23
    :header-rows: 1
 
    * - Chain
@@ -277,7 +281,7 @@ on a chain.
      - 102
 
 The chains hold 6,761 flops in all, and the project's scan shift simulation
-passed through every chain on r12's netlist and on r19's. A load of the longest chain takes
+passed through every chain on r12's, r19's and r23's netlists. A load of the longest chain takes
 952 edges, or 38.1 us at 40 ns.
 
 A test holds ``test_mode`` at 1 and both clocks at the 40 ns test clock. It
@@ -295,7 +299,7 @@ capture registers are not tested either. After a test the chip should apply
 ``rst_n`` with ``test_mode`` and ``scan_en`` at 0, which clears both bank sets
 before the first sweep.
 
-r19 was timed with the present constraints: ``scan_en`` held at 0 in ``func``
+r19 and r23 were timed with the present constraints: ``scan_en`` held at 0 in ``func``
 and timed as an input with its 10 ns budget in ``shift``, so the shift paths
 and the capture after ``scan_en`` falls are both timed at 40 ns.
 
@@ -379,8 +383,8 @@ points need care:
 
 * TopMetal2 fill must be made after the chip's TopMetal2 straps over the block
   are drawn, so that it keeps its 3 um from them.
-* Fill adds coupling capacitance that r19's extraction did not see. r19's hold
-  margin was +0.029 ns at the fast corner, so the chip should time the block
+* Fill adds coupling capacitance that r23's extraction did not see. r23's hold
+  margin was +0.034 ns at the fast corner, so the chip should time the block
   again with its fill.
 
 Eight engines
@@ -455,12 +459,14 @@ drive on the inputs.
 
 ``make views`` writes the views from the final layout and the folder of the
 sign-off run that read it, and ``make views-readback`` reads each back. On r12,
-on r13 (release 1.0) and on r19 every view passed; the SPEF files are
+on r13 (release 1.0), on r19 (release 1.1) and on r23 (release 1.2) every view
+passed; the SPEF files are
 sign-off's own. Each Liberty model is written in a session that holds only its
 own corner, so that neither takes the other corner's delays. The slow Liberty
 model is optimistic on the ``smp_*`` and ``bin_ready`` checks, because its
 check arcs carry no derate: by up to 0.30 ns (3.7% of the period) in r12 and
-0.27 ns (3.4%) in r19. Budget those ports with 0.30 ns of margin
+0.27 ns (3.4%) in r19 and 0.28 ns (3.5%, ``bin_ready`` setup, 22 checks over
+3%) in r23. Budget those ports with 0.30 ns of margin
 (``runs/r12_signoff.rst``, ``runs/r10_views.rst``).
 
 Estimates
@@ -469,7 +475,7 @@ Estimates
 These figures are estimates:
 
 * SRAM power, which rests on the macro's typical Liberty model only and has no
-  leakage figure. It is included in the 50.3 mW above.
+  leakage figure. It is included in the 50.5 mW above.
 * Static IR drop inside the SRAMs, since the macros enter the analysis through
   their abstract view and the drop reaches only their power pins.
 * Fast-corner timing of the SRAM paths, which rests on the -55 C model.

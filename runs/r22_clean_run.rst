@@ -254,8 +254,11 @@ view (``ANTENNAGATEAREA 0.1807`` for ``B_N``) and the metal of the routed
 database, where the deck measures the drawn gate and the GDS; the two counts
 differ by 0.36% here. We did not measure which of the two areas differs.
 Sign-off's
-antenna check, with the kit's deck, passes the gate, since it counts the drain
-on every layer once it is on the net.
+antenna check is the same ``check_antennas`` on the final database, and passes
+the net. (This record first said that sign-off's check runs the kit's deck;
+its scripts, read after r22, show ``check_antennas``, and its DRC decks hold no
+antenna rule. The kit's own antenna deck passes the gate too, since it counts
+the drain on every layer once it is on the net.)
 
 The check is not changed. The miss stands for r22, and r22 does not replace
 r19 as the signed-off layout.

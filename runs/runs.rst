@@ -234,3 +234,12 @@ Overflow is from global routing, and area is the standard-cell area.
      - 0
      - pass (sign-off, with the extra rules); SIGNOFF PASS
      - 61.8% of the core
+   * - r23, ``make signoff`` from an empty ``build/``: r22's flow with antenna repair to 95% of the kit's ratios
+     - ``ca2ff85`` (branch ``r22``, merged as ``c610d07``)
+     - GDS after two ECO rounds (40 and 0 nets), whole sign-off run; every project check passed, antenna_strict among them; clk 2.627 ns, skew 0.541 ns
+     - +0.131 (sign-off)
+     - 0
+     - +0.034 (sign-off)
+     - 0
+     - pass (sign-off, with the extra rules); SIGNOFF PASS
+     - 61.8% of the core
