@@ -319,6 +319,65 @@ set clk_lengths [lmap chain {0 1 2 3 4 5 6} {set lengths($chain)}]
 check [expr {[tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths] <= 2}] \
   "clk chains balanced ($clk_lengths)"
 
+# METAL FILL
+# A placed database has no fill: the fill of the routed block is made on it here, with the routed block's keep-outs
+# for pins and outline. A database that has fill is checked as it stands.
+source $project/flow/fill.tcl
+if {![llength [$block getFills]]} {
+  metal_fill
+}
+set fill_count 0
+set near_edge {}
+set layers_filled {}
+foreach fill [$block getFills] {
+  incr fill_count
+  set rect [$fill getRect]
+  set layer [[$fill getTechLayer] getName]
+  lappend layers_filled $layer
+  set edge_gap [expr {min([$rect xMin] - [$die xMin], [$rect yMin] - [$die yMin], [$die xMax] - [$rect xMax], \
+    [$die yMax] - [$rect yMax])}]
+  if {$edge_gap < ($pin_gap + 1.0) * $dbu} {
+    lappend near_edge [list $layer $edge_gap [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+  }
+}
+set layers_filled [lsort -unique $layers_filled]
+check [expr {$layers_filled eq [lsort $fill_layers]}] "metal fill on [join $fill_layers {, }] only ($fill_count shapes on $layers_filled)"
+
+set edge_misses 0
+foreach item $near_edge {
+  lassign $item layer edge_gap
+  set limit [expr {$layer eq "TopMetal1" ? 3.0 : 1.0}]
+  if {$edge_gap < $limit * $dbu} {
+    incr edge_misses
+  }
+}
+check [expr {!$edge_misses}] "fill 1 um from the outline, 3 um on TopMetal1 ($edge_misses shapes nearer)"
+
+# Every signal pin touches the outline and is reached across it. It stays as reachable as without fill when no
+# fill lies within pin_gap of it on its own layer or the layers next to it.
+set blocked {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set gap [expr {round($pin_gap * $dbu)}]
+      set layers [fill_neighbours [[$box getTechLayer] getName]]
+      foreach item $near_edge {
+        lassign $item layer edge_gap x0 y0 x1 y1
+        if {$layer in $layers && $x0 < [$box xMax] + $gap && $x1 > [$box xMin] - $gap \
+            && $y0 < [$box yMax] + $gap && $y1 > [$box yMin] - $gap} {
+          lappend blocked [$bterm getName]
+        }
+      }
+    }
+  }
+}
+set blocked [lsort -unique $blocked]
+check [expr {![llength $blocked]}] "no fill within $pin_gap um of a signal pin on its layer or the next ones\
+  ([llength $blocked] pins with fill nearer[expr {[llength $blocked] ? ": [lrange $blocked 0 4]" : ""}])"
+
 # ROUTING LAYERS
 set config [read [open $project/flow/config.mk]]
 check [regexp {MIN_ROUTING_LAYER = Metal2\s} $config] "signals routed from Metal2"

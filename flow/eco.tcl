@@ -33,6 +33,7 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 source $project/flow/layer_rc.tcl
+source $project/flow/fill.tcl
 # The platform's own exclusions: clock gates and the latch stay as instantiated.
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # Nets that the repair adds or changes have no extracted parasitics until sign-off extracts again, and are
@@ -255,7 +256,10 @@ proc load_changed_nets {} {
 }
 
 # ROOM FOR THE REPAIR
-# Fill cells leave, so that new and larger cells find room; the global routes stay for the incremental router.
+# Fill cells and metal fill leave, so that new and larger cells find room and the router sees no fill; the
+# global routes stay for the incremental router. The metal fill is made again once the round is routed.
+set fill_before [fill_shapes]
+remove_metal_fill
 remove_fillers
 global_route -start_incremental
 
@@ -387,6 +391,47 @@ proc fix_capacitance_margin {} {
   puts "eco: capacitance margin: $mended drivers mended, worst slack [format %.4f [sta::max_capacitance_check_slack]] pF"
 }
 
+# FANOUT WITHOUT DIODES
+# repair_design counts antenna diodes into a driver's fanout as OpenSTA does, and so buffers nets that sign-off
+# passes. A net that is over the fanout limit only with its diodes is kept from repair_design, and fix_electrical
+# still mends its slew and capacitance misses.
+proc diode_fanout_nets {} {
+  report_check_types -max_fanout -violators > $::reports/fanout_before_repair.rpt
+  set nets {}
+  set in [open $::reports/fanout_before_repair.rpt]
+  foreach line [split [read $in] "\n"] {
+    if {![regexp {^(\S+)\s+(\d+)\s+(\d+)\s+.*\(VIOLATED\)} $line -> name limit fanout]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || $pin eq "NULL"} {
+      continue
+    }
+    set loads 0
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        incr loads
+      }
+    }
+    if {$loads <= $limit} {
+      lappend nets [get_nets -of_objects $pin]
+    }
+  }
+  close $in
+  return $nets
+}
+proc repair_design_without_diodes {} {
+  set nets [diode_fanout_nets]
+  if {[llength $nets]} {
+    set_dont_touch $nets
+  }
+  repair_design -slew_margin 10 -cap_margin 10
+  if {[llength $nets]} {
+    unset_dont_touch $nets
+  }
+  puts "eco: repair_design left [llength $nets] nets alone that reach the fanout limit only with antenna diodes"
+}
+
 # MODE
 # The func mode gets every repair. The shift mode runs as a second session on the func session's result and
 # repairs the scan_en tree's slew and capacitance and the hold of the shift paths and of scan_en, which the func
@@ -428,7 +473,7 @@ if {$::env(ECO_MODE) eq "func"} {
   # REPAIR
   # Margins are small, since the parasitics are sign-off's own: 10% on slew and capacitance, 50 ps on setup and
   # 30 ps on hold.
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design_without_diodes
 
   fix_electrical
   fix_capacitance_margin
@@ -441,14 +486,14 @@ if {$::env(ECO_MODE) eq "func"} {
   # RSZ-0074 (no tree from the incremental global route).
   if {[load_changed_nets] > 0} {
     eco_report loaded
-    repair_design -slew_margin 10 -cap_margin 10
+    repair_design_without_diodes
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
     repair_timing -hold -hold_margin 0.03 -verbose
     eco_report reloaded
   }
 } else {
   # The scan_en tree is constant in the func mode, so its slew and capacitance are judged only here.
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design_without_diodes
   fix_electrical
   fix_capacitance_margin
   repair_timing -hold -hold_margin 0.03 -verbose
@@ -508,4 +553,10 @@ if {$touched > 0} {
 # FILL AND SUPPLIES
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
+metal_fill
+set fill_after [fill_shapes]
+set kept [common_shapes $fill_before $fill_after]
+puts "eco: metal fill $kept shapes as before, [expr {[llength $fill_before] - $kept}] removed,\
+  [expr {[llength $fill_after] - $kept}] added"
+fill_report $reports/fill.tsv
 write_db $::env(ECO_OUTPUT)

@@ -20,9 +20,10 @@ final: flow-home
 	$(ORFS) finish
 
 # ECO
-# The last repair runs on the routed database of the base flow, against the parasitics that sign-off extracts
-# from it, and routes only the nets that it touched (flow/eco.tcl): a round in the func mode, then a hold round
-# in the shift mode. Each round starts from sign-off's extraction of the round before, so the nets that a round
+# The routed database of the base flow is first given its metal fill (flow/fill_block.tcl). The last repair then
+# runs on the filled database, against the parasitics that sign-off extracts from it, and routes only the nets
+# that it touched (flow/eco.tcl): a round in the func mode, then a hold round in the shift mode. A session that
+# changes the layout takes the metal fill out before it edits and makes it again once it has routed. Each round starts from sign-off's extraction of the round before, so the nets that a round
 # adds are timed from their extracted wires in the next. The stage stops at the first round that finds no miss in
 # either mode, or after ECO_ROUNDS rounds. A sign-off parasitics run reports the misses of the layout before it
 # and so may fail; a round goes on only if all three corners' SPEF files were written. A net that the parasitics
@@ -34,7 +35,8 @@ ECO_ROUNDS = 4
 # The stage runs again only when the content of its inputs changes: the routed database, the SDC files and
 # the scripts.
 ECO_INPUTS = $(FLOW_PROJECT)/flow/eco.tcl $(FLOW_PROJECT)/flow/layer_rc.tcl $(FLOW_PROJECT)/constraints/func.sdc \
-	$(FLOW_PROJECT)/constraints/shift.sdc $(FLOW_RESULTS)/6_final.odb
+	$(FLOW_PROJECT)/constraints/shift.sdc $(FLOW_RESULTS)/6_final.odb $(FLOW_PROJECT)/flow/fill.tcl \
+	$(FLOW_PROJECT)/flow/fill.json $(FLOW_PROJECT)/flow/fill_block.tcl
 
 eco: gds
 	@key=$$(echo $(ECO_ROUNDS) | cat - $(ECO_INPUTS) | sha256sum | cut -d' ' -f1); \
@@ -48,7 +50,10 @@ eco: gds
 eco-run:
 	rm -rf $(ECO_RESULTS) $(ECO_WORK)
 	mkdir -p $(ECO_RESULTS) $(ECO_WORK)/round0
-	ln -s $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/1_2_yosys.v $(ECO_WORK)/round0/
+	FILL_INPUT=$(FLOW_RESULTS)/6_final.odb FILL_OUTPUT=$(ECO_WORK)/round0/6_final.odb \
+		FILL_REPORT=$(ECO_WORK)/round0/fill.tsv openroad -exit -no_splash -no_init $(FLOW_PROJECT)/flow/fill_block.tcl \
+		> $(ECO_WORK)/round0/fill.log 2>&1
+	ln -s $(FLOW_RESULTS)/1_2_yosys.v $(ECO_WORK)/round0/
 	last=0; \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  $(MAKE) --no-print-directory -f $(FLOW_PROJECT)/Makefile eco-round ECO_ROUND=$$round || exit 1; \
@@ -139,8 +144,8 @@ REPORT_SDC ?= $(PLACED_ODB:.odb=.sdc)
 report-ports:
 	REPORT_ODB=$(REPORT_ODB) REPORT_SDC=$(REPORT_SDC) openroad -exit -no_splash -no_init $(FLOW_PROJECT)/flow/report_ports.tcl
 
-# The floorplan check must fail on a copy with one bank turned the wrong way, and on one with a pin past the
-# outline.
+# The floorplan check must fail on a copy with one bank turned the wrong way, on one with a pin past the
+# outline, and on one with a fill square beside a pin.
 .PHONY: floorplan-check-bad
 floorplan-check-bad: place
 	mkdir -p $(FLOW_PROJECT)/build/checks/bad
@@ -154,3 +159,9 @@ floorplan-check-bad: place
 	! PLACED_ODB=$(FLOW_PROJECT)/build/checks/bad/pin_outside.odb openroad -exit -no_splash -no_init \
 		$(FLOW_PROJECT)/flow/check_floorplan.tcl > $(FLOW_PROJECT)/build/checks/bad/pin_outside.log
 	grep "FAIL pin shapes within the outline (226 shapes, 1 past it: clk)" $(FLOW_PROJECT)/build/checks/bad/pin_outside.log
+	PLACED_ODB=$(PLACED_ODB) BAD_ODB=$(FLOW_PROJECT)/build/checks/bad/fill_at_pin.odb \
+		openroad -exit -no_splash -no_init $(FLOW_PROJECT)/flow/fill_at_pin.tcl
+	! PLACED_ODB=$(FLOW_PROJECT)/build/checks/bad/fill_at_pin.odb openroad -exit -no_splash -no_init \
+		$(FLOW_PROJECT)/flow/check_floorplan.tcl > $(FLOW_PROJECT)/build/checks/bad/fill_at_pin.log
+	grep "FAIL no fill within 2.0 um of a signal pin on its layer or the next ones (1 pins with fill nearer: clk)" \
+		$(FLOW_PROJECT)/build/checks/bad/fill_at_pin.log
