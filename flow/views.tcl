@@ -41,6 +41,13 @@ if {$mode ne "func"} {
 set_drive 0 [all_inputs]
 read_spef $::env(VIEWS_SPEF)
 write_timing_model -library_name redwing_nufft_$corner -cell_name redwing_nufft $views/redwing_nufft_$corner.lib
+
+# CHECK ARCS WITH DERATE
+# The tool writes every check arc without the SDC's derate. VIEWS_CHECK_DERATE is 0 only for the read-back's
+# bad model, which keeps the arcs as the tool wrote them.
+if {$::env(VIEWS_CHECK_DERATE)} {
+  source [file join [file dirname [info script]] views_derate.tcl]
+}
 if {$corner ne "slow"} {
   exit
 }

@@ -1,12 +1,8 @@
-package require json
-
 set corner $::env(VIEWS_CORNER)
 set views $::env(VIEWS_DIR)
 set work $::env(READBACK_DIR)
-set signoff $::env(VIEWS_SIGNOFF)
 set top redwing_nufft
-set signoff_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
-set threshold_pct 3.0
+set limit_pct 1.0
 set cells [dict create \
   slow $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   fast $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
@@ -19,13 +15,26 @@ read_liberty $views/${top}_$corner.lib
 read_verilog $work/wrapper.v
 link_design ${top}_wrapper
 
-# PORT BUDGETS
-# The SDC gives each budget against the mean clock arrival at the registers, through a register clock pin
-# that the model does not have. The budgets are moved to the clock port with sign-off's mean arrival at this
-# corner: an input delay grows by it and an output delay shrinks by it. Constraints on inner pins are dropped.
-set stream [open $signoff/report.json]
-set figures [dict get [json::json2dict [read $stream]] figures]
+# NETLIST TIMING
+# Port slacks, clock arrivals and the reference pins' arrivals from the timing read-back of the same corner.
+set flat [dict create]
+set references [dict create]
+set stream [open $work/timing_${corner}_func.tsv]
+while {[gets $stream line] >= 0} {
+  set fields [split $line \t]
+  switch [lindex $fields 0] {
+    port {dict set flat [lindex $fields 1] [list [lindex $fields 3] [lindex $fields 5]]}
+    clock {dict set measured [lindex $fields 1] [lrange $fields 2 end]}
+    reference {dict set references [lindex $fields 1] [lrange $fields 2 end]}
+  }
+}
 close $stream
+
+# PORT BUDGETS
+# The SDC gives each budget against a register clock pin that the model does not have. Sign-off times that pin's
+# arrival with the derate, late for a -max delay and early for a -min delay, and credits no reconvergence
+# between it and the block's own clock paths. The budgets are moved to the clock port by the same arrivals: an
+# input delay grows by it and an output delay shrinks by it. Constraints on inner pins are dropped.
 set stream [open $views/${top}_func.sdc]
 set constraints [string map [list "\\\n" " "] [read $stream]]
 close $stream
@@ -33,18 +42,33 @@ close $stream
 set translated [open $work/model_$corner.sdc w]
 set dropped 0
 set budgets [dict create]
+set excepted [dict create]
 foreach command [split $constraints \n] {
   if {[regexp {^\s*(#|$|current_design)} $command]} {
     continue
   }
-  if {[regexp {^(set_input_delay|set_output_delay) (\S+) (.*) -reference_pin \[get_pins \{[^\}]*\}\] (.*)$} \
-      $command -> verb value middle ports]} {
+  if {[regexp {^(set_input_delay|set_output_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]*)\}\] (.*)$} \
+      $command -> verb value middle pin ports]} {
     regexp {\-clock \[get_clocks \{(\S+)\}\]} $middle -> clock
-    set arrival [dict get $figures clock_arrival_${clock}_func_${signoff_corner}_ns]
+    if {![dict exists $references $clock] || [lindex [dict get $references $clock] 0] ne $pin} {
+      error "the netlist's timing has no arrival for the reference pin $pin of $clock"
+    }
+    lassign [dict get $references $clock] pin late early
+    if {[string match {*-max*} $middle] == [string match {*-min*} $middle]} {
+      error "a budget is not given for -max or -min alone: $command"
+    }
+    set arrival [expr {[string match {*-max*} $middle] ? $late : $early}]
     set value [expr {$verb eq "set_input_delay" ? $value + $arrival : $value - $arrival}]
     set command [format "%s %.4f %s %s" $verb $value $middle $ports]
-    foreach {match port} [regexp -all -inline {get_ports \{([^\}]*)\}} $ports] {
+  }
+  if {[regexp {^(set_input_delay|set_output_delay) .*-clock \[get_clocks \{(\S+)\}\]} $command -> verb clock]} {
+    foreach {match port} [regexp -all -inline {get_ports \{([^\}]*)\}} $command] {
       dict set budgets $port $clock
+    }
+  }
+  if {[regexp {^set_(max|min)_delay .*-ignore_clock_latency} $command]} {
+    foreach {match port} [regexp -all -inline {get_ports \{([^\}]*)\}} $command] {
+      dict set excepted $port 1
     }
   }
   if {[string match {*get_pins*} $command] || [string match {*get_cells*} $command]} {
@@ -55,27 +79,23 @@ foreach command [split $constraints \n] {
 }
 close $translated
 source $work/model_$corner.sdc
+foreach clock [lsort [dict keys $references]] {
+  puts [format "CONSTRAINTS %s budgets moved by %.4f ns (-max) and %.4f ns (-min), the arrivals at %s" $clock \
+    {*}[lrange [dict get $references $clock] 1 2] [lindex [dict get $references $clock] 0]]
+}
 puts "CONSTRAINTS $dropped dropped for naming inner pins or cells"
 
 # PORT SLACKS AGAINST THE NETLIST
-# The netlist's slacks come from the timing read-back of the same corner.
-set flat [dict create]
-set stream [open $work/timing_${corner}_func.tsv]
-while {[gets $stream line] >= 0} {
-  set fields [split $line \t]
-  if {[lindex $fields 0] eq "port"} {
-    dict set flat [lindex $fields 1] [list [lindex $fields 3] [lindex $fields 5]]
-  } elseif {[lindex $fields 0] eq "clock"} {
-    dict set measured [lindex $fields 1] [lrange $fields 2 end]
-  }
-}
-close $stream
-
+# A port check fails when the model reads more slack than the netlist by over the limit. Ports that the SDC
+# bounds with -ignore_clock_latency are listed only, because a check arc holds the block's clock latency.
 set table [open $work/model_$corner.tsv w]
 puts $table "port\tdirection\tclock\tmodel_setup\tnetlist_setup\tmodel_hold\tnetlist_hold"
 set flagged {}
 set untimed {}
+set exceptions {}
 set worst [dict create]
+set largest {0.0 - 0.0}
+set smallest {0.0 - 0.0}
 foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
   set name [get_full_name $port]
   set direction [get_property $port direction]
@@ -93,6 +113,10 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
     set netlist_slack [lindex $netlist $side]
     set model_timed [expr {[string is double -strict $model_slack] && abs($model_slack) < 1e6}]
     set netlist_timed [expr {[string is double -strict $netlist_slack] && abs($netlist_slack) < 1e6}]
+    if {[dict exists $excepted $name] && ($model_timed || $netlist_timed)} {
+      lappend exceptions $name/$check
+      continue
+    }
     if {!$netlist_timed} {
       if {$model_timed} {
         puts "MISS $name has a $check arc in the model and no path in the netlist"
@@ -112,7 +136,14 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
     if {![dict exists $worst $group] || abs($difference) > abs([lindex [dict get $worst $group] 2])} {
       dict set worst $group [list $model_slack $netlist_slack $difference $period]
     }
-    if {abs($difference) > $threshold_pct / 100.0 * $period} {
+    set share [expr {100.0 * $difference / $period}]
+    if {$share > [lindex $largest 2]} {
+      set largest [list $difference $name/$check $share]
+    }
+    if {$share < [lindex $smallest 2]} {
+      set smallest [list $difference $name/$check $share]
+    }
+    if {$share > $limit_pct} {
       lappend flagged $name/$check
     }
   }
@@ -125,8 +156,14 @@ foreach group [lsort [dict keys $worst]] {
   puts [format "ARCS %-22s %10.4f %10.4f %10.4f %9.2f%%" $group $model_slack $netlist_slack $difference \
     [expr {100.0 * $difference / $period}]]
 }
-puts "OVER [llength $flagged] port checks differ by more than $threshold_pct% of their period: $flagged"
+lassign $largest over_ns over_at over_pct
+lassign $smallest under_ns under_at under_pct
+puts [format "LARGEST model over netlist %.4f ns (%.2f%%) at %s, under %.4f ns (%.2f%%) at %s" $over_ns $over_pct \
+  $over_at $under_ns $under_pct $under_at]
+puts "OVER [llength $flagged] port checks read more slack in the model than in the netlist by more than\
+  $limit_pct% of their period: $flagged"
 puts "UNTIMED [llength $untimed] port checks have no path in the netlist and no arc in the model: $untimed"
+puts "EXCEPTIONS [llength $exceptions] port checks bounded with -ignore_clock_latency are not compared: $exceptions"
 
 # CLOCK PIN LATENCY
 # The model's clock-tree paths against the latencies measured on the netlist, without derate, and the
@@ -162,4 +199,6 @@ foreach clock [lsort [dict keys $measured]] {
   }
 }
 
-puts [expr {$failures ? "READBACK FAIL model $corner: $failures misses" : "READBACK PASS model $corner"}]
+set over [llength $flagged]
+puts [expr {$failures + $over ? "READBACK FAIL model $corner: $over port checks over $limit_pct% of their period,\
+  $failures misses" : "READBACK PASS model $corner"}]

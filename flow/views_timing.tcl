@@ -109,6 +109,8 @@ foreach {match clock pin} [regexp -all -inline $pattern $constraints] {
   set tolerance [expr {max($tolerance, $moved + 0.001)}]
   puts [format "REFERENCE %s SDC pin %s, sign-off's %s at %.4f ns; budgets move by up to %.4f ns" $clock $pin \
     {*}$signoff_reference($clock) $moved]
+  set arrivals($clock) [list [get_property [get_pins $pin] arrival_max_rise] \
+    [get_property [get_pins $pin] arrival_min_rise]]
 }
 
 # PORT SLACKS
@@ -118,6 +120,9 @@ set worst_min [expr {[sta::worst_slack_cmd min] * 1e9}]
 set facts [open $work/timing_${corner}_$mode.tsv w]
 puts $facts "worst\tmax\t$worst_max\t[dict get $signoff_worst max]"
 puts $facts "worst\tmin\t$worst_min\t[dict get $signoff_worst min]"
+foreach clock [array names arrivals] {
+  puts $facts [join [list reference $clock $reference($clock) {*}$arrivals($clock)] \t]
+}
 foreach {side signoff_side} {max max min min} {
   set difference [expr {abs([set worst_$side] - [dict get $signoff_worst $signoff_side])}]
   puts [format "WORST %s %.4f ns, sign-off %.4f ns" $side [set worst_$side] [dict get $signoff_worst $signoff_side]]
