@@ -1,6 +1,6 @@
 include = "signoff/redwing_nufft.limits.toml"
 design = "design.json"
-patience = 4
+patience = 6
 
 [vars]
 results = "build/flow/results/ihp-sg13g2/redwing_nufft/eco"

@@ -19,12 +19,13 @@ FINAL_GDS ?= $(CHECK_RESULTS)/6_final.gds
 XPROP_FILES ?= $(wildcard rtl/*.sv)
 
 .PHONY: checks check-floorplan check-gated-share check-power-ratio check-clock-tree check-tm2-spacing check-xprop-reset \
-	check-scan-shift check-antenna-strict check-selftest check-gated-share-bad check-power-ratio-bad \
-	check-clock-tree-bad check-tm2-spacing-bad check-xprop-reset-bad check-scan-shift-bad check-antenna-strict-bad
+	check-scan-shift check-antenna-strict check-fill-timing check-selftest check-gated-share-bad check-power-ratio-bad \
+	check-clock-tree-bad check-tm2-spacing-bad check-xprop-reset-bad check-scan-shift-bad check-antenna-strict-bad \
+	check-fill-timing-bad
 
 # PROJECT CHECKS
 checks: check-floorplan check-gated-share check-power-ratio check-clock-tree check-tm2-spacing check-xprop-reset \
-	check-scan-shift check-antenna-strict
+	check-scan-shift check-antenna-strict check-fill-timing
 
 # Outline, utilization (cells and macros over the core), bank placement, scan chains and layers, on the final
 # layout; its bad input is the turned bank of floorplan-check-bad.
@@ -54,6 +55,13 @@ check-scan-shift:
 check-antenna-strict:
 	CHECK_WORK=$(CHECK_WORK) $(CHECK_SCRIPTS)/antenna_strict.sh $(FINAL_GDS) $(CHECK_TOP)
 
+# Stands in for sign-off's timing, whose extraction leaves the metal fill out: slack, the clock tree and clock-pin
+# slew with the fill extracted as ground, against the same figures from sign-off's own extraction.
+FILL_DESIGN ?= $(CHECK_RESULTS)/6_final.odb
+
+check-fill-timing:
+	CHECK_WORK=$(CHECK_WORK) $(CHECK_SCRIPTS)/fill_timing.sh $(FILL_DESIGN) $(SIGNOFF_SPEF)
+
 # POWER BY PART
 # Reads the power_ratio results already in CHECK_WORK and the sign-off run that SIGNOFF_SPEF belongs to.
 SIGNOFF_REPORT ?= $(dir $(patsubst %/,%,$(SIGNOFF_SPEF)))report.json
@@ -70,7 +78,7 @@ power-breakdown:
 # Each target plants one fault in a copy of the check's input and passes only when the check fails on it
 # for that fault.
 check-selftest: check-gated-share-bad check-power-ratio-bad check-clock-tree-bad check-tm2-spacing-bad \
-	check-xprop-reset-bad check-scan-shift-bad check-antenna-strict-bad
+	check-xprop-reset-bad check-scan-shift-bad check-antenna-strict-bad check-fill-timing-bad
 
 check-gated-share-bad:
 	mkdir -p $(CHECK_BAD)
@@ -136,3 +144,14 @@ check-antenna-strict-bad:
 	! CHECK_WORK=$(CHECK_BAD)/plate $(CHECK_SCRIPTS)/antenna_strict.sh $(CHECK_BAD)/antenna_plate.gds antenna_plate \
 		> $(CHECK_BAD)/antenna_strict.log
 	grep "^CHECK FAIL antenna_strict: 2 gate polygons" $(CHECK_BAD)/antenna_strict.log
+
+# Fill bars beside every clock wire and plates above and below it slow the tree past its insertion limit.
+check-fill-timing-bad:
+	rm -rf $(CHECK_BAD)/clock_fill
+	mkdir -p $(CHECK_BAD)/clock_fill
+	CHECK_DESIGN=$(FILL_DESIGN) CHECK_OUTPUT=$(CHECK_BAD)/clock_fill/6_final.odb \
+		$(OPENROAD_SCRIPT) $(CHECK_SCRIPTS)/make_clock_fill.tcl > $(CHECK_BAD)/clock_fill.log
+	ln -s $(abspath $(dir $(FILL_DESIGN)))/1_2_yosys.v $(CHECK_BAD)/clock_fill/
+	! CHECK_WORK=$(CHECK_BAD) $(CHECK_SCRIPTS)/fill_timing.sh $(CHECK_BAD)/clock_fill/6_final.odb $(SIGNOFF_SPEF) \
+		> $(CHECK_BAD)/fill_timing.log
+	grep "^MISS clk insertion delay" $(CHECK_BAD)/fill_timing.log
