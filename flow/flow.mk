@@ -30,13 +30,17 @@ final: flow-home
 # run finds open or partly routed is routed again from scratch in the round's func session: in r11 the detailed
 # router's repair around a round's new cells cut a clock trunk net that the round had not touched. The last
 # round's result is the eco variant's 6_1_fill.odb, which the flow's own final report and GDS steps then take up.
+# The GDS merge puts the metal fill in a cell of its own, which is flattened into the top cell, and the front-end
+# fill (Activ and GatPoly, outside every cell) is added to the GDS alone.
 ECO_ROUNDS = 4
 
 # The stage runs again only when the content of its inputs changes: the routed database, the SDC files and
 # the scripts.
 ECO_INPUTS = $(FLOW_PROJECT)/flow/eco.tcl $(FLOW_PROJECT)/flow/layer_rc.tcl $(FLOW_PROJECT)/constraints/func.sdc \
 	$(FLOW_PROJECT)/constraints/shift.sdc $(FLOW_RESULTS)/6_final.odb $(FLOW_PROJECT)/flow/fill.tcl \
-	$(FLOW_PROJECT)/flow/fill.json $(FLOW_PROJECT)/flow/fill_block.tcl
+	$(FLOW_PROJECT)/flow/fill.json $(FLOW_PROJECT)/flow/fill_block.tcl $(FLOW_PROJECT)/flow/gds_fill_cell.py \
+	$(FLOW_PROJECT)/flow/fill_feol.py
+FLOW_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 eco: gds
 	@key=$$(echo $(ECO_ROUNDS) | cat - $(ECO_INPUTS) | sha256sum | cut -d' ' -f1); \
@@ -68,6 +72,11 @@ eco-run:
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
 	$(ORFS_ECO) do-6_report do-gds
+	$(FLOW_PYTHON) $(FLOW_PROJECT)/flow/gds_fill_cell.py $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_2_fill_cell.gds \
+		redwing_nufft > $(ECO_WORK)/gds_fill.log
+	$(FLOW_PYTHON) $(FLOW_PROJECT)/flow/fill_feol.py $(ECO_RESULTS)/6_2_fill_cell.gds $(ECO_RESULTS)/6_final.gds \
+		>> $(ECO_WORK)/gds_fill.log
+	cat $(ECO_WORK)/gds_fill.log
 
 # One round, ECO_ROUND, on the result of the round before it.
 ECO_LAST = $(ECO_WORK)/round$(shell echo $$(($(ECO_ROUND) - 1)))

@@ -21,11 +21,11 @@ XPROP_FILES ?= $(wildcard rtl/*.sv)
 .PHONY: checks check-floorplan check-gated-share check-power-ratio check-clock-tree check-tm2-spacing check-xprop-reset \
 	check-scan-shift check-antenna-strict check-fill-timing check-selftest check-gated-share-bad check-power-ratio-bad \
 	check-clock-tree-bad check-tm2-spacing-bad check-xprop-reset-bad check-scan-shift-bad check-antenna-strict-bad \
-	check-fill-timing-bad
+	check-fill-timing-bad check-density check-density-bad
 
 # PROJECT CHECKS
 checks: check-floorplan check-gated-share check-power-ratio check-clock-tree check-tm2-spacing check-xprop-reset \
-	check-scan-shift check-antenna-strict check-fill-timing
+	check-scan-shift check-antenna-strict check-fill-timing check-density
 
 # Outline, utilization (cells and macros over the core), bank placement, scan chains and layers, on the final
 # layout; its bad input is the turned bank of floorplan-check-bad.
@@ -62,6 +62,12 @@ FILL_DESIGN ?= $(CHECK_RESULTS)/6_final.odb
 check-fill-timing:
 	CHECK_WORK=$(CHECK_WORK) $(CHECK_SCRIPTS)/fill_timing.sh $(FILL_DESIGN) $(SIGNOFF_SPEF)
 
+# The kit's density deck on the final GDS, with the block's extent as the chip: global and 800 um window density
+# of each layer. TopMetal2 belongs to the chip and is reported only.
+check-density:
+	$(KLAYOUT_PYTHON) $(CHECK_SCRIPTS)/density_table.py $(FINAL_GDS) --top $(CHECK_TOP) --work $(CHECK_WORK)/density \
+		--threads 3
+
 # POWER BY PART
 # Reads the power_ratio results already in CHECK_WORK and the sign-off run that SIGNOFF_SPEF belongs to.
 SIGNOFF_REPORT ?= $(dir $(patsubst %/,%,$(SIGNOFF_SPEF)))report.json
@@ -78,7 +84,7 @@ power-breakdown:
 # Each target plants one fault in a copy of the check's input and passes only when the check fails on it
 # for that fault.
 check-selftest: check-gated-share-bad check-power-ratio-bad check-clock-tree-bad check-tm2-spacing-bad \
-	check-xprop-reset-bad check-scan-shift-bad check-antenna-strict-bad check-fill-timing-bad
+	check-xprop-reset-bad check-scan-shift-bad check-antenna-strict-bad check-fill-timing-bad check-density-bad
 
 check-gated-share-bad:
 	mkdir -p $(CHECK_BAD)
@@ -155,3 +161,10 @@ check-fill-timing-bad:
 	! CHECK_WORK=$(CHECK_BAD) $(CHECK_SCRIPTS)/fill_timing.sh $(CHECK_BAD)/clock_fill/6_final.odb $(SIGNOFF_SPEF) \
 		> $(CHECK_BAD)/fill_timing.log
 	grep "^MISS clk insertion delay" $(CHECK_BAD)/fill_timing.log
+
+# The same layout before its Activ and GatPoly fill, which AFil.g rejects.
+check-density-bad:
+	mkdir -p $(CHECK_BAD)
+	! $(KLAYOUT_PYTHON) $(CHECK_SCRIPTS)/density_table.py $(CHECK_RESULTS)/6_2_fill_cell.gds --top $(CHECK_TOP) \
+		--work $(CHECK_BAD)/density --threads 3 > $(CHECK_BAD)/density.log
+	grep "^CHECK FAIL density: Activ: the deck reports AFil.g x1" $(CHECK_BAD)/density.log
