@@ -131,9 +131,12 @@ unit-cells: flow-home
 	python3 $(FLOW_PROJECT)/flow/unit_cells.py $(UNIT_WORK)/unit_stat.txt $(UNITS) | tee $(UNIT_WORK)/unit_cells.txt
 
 # PICTURES
-# PICTURE_ODB names the database to draw; the DEF is written beside the picture.
+# PICTURE_ODB names the database to draw; the DEF is written beside the picture. PICTURE_WINDOW, in um as
+# "x0 y0 x1 y1", draws a part of it, and PICTURE_FILLS=1 draws the metal fill too.
 PICTURE_ODB ?= $(PLACED_ODB)
 PICTURE ?= $(FLOW_PROJECT)/build/pictures/layout.png
+PICTURE_WINDOW ?=
+PICTURE_FILLS ?= 0
 PLATFORM_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 
@@ -142,7 +145,8 @@ picture:
 	mkdir -p $(dir $(PICTURE))
 	openroad -exit -no_splash -no_init <<< "read_db $(PICTURE_ODB); write_def $(PICTURE:.png=.def)"
 	klayout -zz -r $(FLOW_PROJECT)/flow/picture.py -rd layout=$(PICTURE:.png=.def) -rd out=$(PICTURE) -rd width=1200 \
-		-rd lefs="$(PLATFORM_LEFS)" -rd layers=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
+		-rd lefs="$(PLATFORM_LEFS)" -rd layers=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+		-rd window="$(PICTURE_WINDOW)" -rd fills=$(PICTURE_FILLS)
 
 # PORT REPORT
 # REPORT_ODB and REPORT_SDC name the database and its constraints.
