@@ -243,3 +243,12 @@ Overflow is from global routing, and area is the standard-cell area.
      - 0
      - pass (sign-off, with the extra rules); SIGNOFF PASS
      - 61.8% of the core
+   * - r24, r23's base layout through the new metal fill, the filled ECO, GDS with front-end fill, ``signoff`` and two checks, in stages
+     - ``30a17ce`` flow (ECO at ``d0aa19c``, sign-off at ``fbc19cf``)
+     - GDS after two ECO rounds (8 and 0 nets in ``func``); fill_timing and density passed; with fill as ground setup +0.031 ns, clk 2.638 ns
+     - +0.140 (sign-off)
+     - 0
+     - +0.016 (sign-off, ``shift``)
+     - 0
+     - fail (sign-off, extra rules): 223,249 fill squares under 1.0 um (M1Fil.a1 to M3Fil.a1); SIGNOFF FAIL
+     - 61.8% of the core

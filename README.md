@@ -9,20 +9,28 @@ FFTs in place, and sends 1,024 log-magnitude bins (unsigned Q6.10) out two per
 cycle. Two sets of four two-port 512x32 SRAMs ping-pong between gridding and
 processing. Configuration is over AHB-Lite at 50 MHz.
 
-![Routed layout of run r23](runs/r23_routed.png)
+![Routed layout of run r24](runs/r24_routed.png)
 
-**`make signoff` from an empty `build/` at commit `ca2ff85` (run r23, record
-in `runs/r23_clean_run.rst`) gave SIGNOFF PASS, and every project check of
-that commit passed, `antenna_strict` among them.** The figures below and
-`runs/signoff.csv` are r23's. `main` carries that flow from merge `c610d07`
-on; later commits change records and documents only.
+**Release 1.2 (tag `v1.2`) is the last layout signed off from an empty
+`build/`: `make signoff` at `ca2ff85` (run r23, `runs/r23_clean_run.rst`)
+gave SIGNOFF PASS, and every project check of that commit passed.** It ships
+without fill.
 
-r23 is the first whole run with the signal pins inside the outline, the tree
-stage in a fixed order, scan-enable trees of at most seven loads a net, the
-flow's repair at 25% slew and capacitance margin, and antenna repair to 95%
-of the kit's ratios. The run before it, r22, passed sign-off but failed
-`antenna_strict` on four gate polygons at 200.2 to 200.7 against the kit's
-200 (`runs/r22_clean_run.rst`); the margin removed them.
+The block is now filled. Metal1 to Metal5 and TopMetal1 are filled in the
+database after routing and after each ECO session, and Activ and GatPoly in
+the GDS, so that every layer but TopMetal2 meets the kit's density rules on
+the block alone. Run r24 (`runs/r24_fill.rst`) took r23's routed base layout
+through the filled ECO, GDS, `signoff` and two of the project's checks, in
+stages rather than as one `make signoff` from an empty `build/`. Sign-off
+failed only its DRC, on 223,249 fill squares of 0.8 um, under the kit's
+1.0 um minimum filler width (M1Fil.a1 to M3Fil.a1). Commit `51131b4` takes
+that size out. r25, `make signoff` from an empty `build/` at `51131b4`, is
+the run that decides release 1.3. The figures below are r23's unless marked,
+and `runs/signoff.csv` is still r23's.
+
+Sign-off's extraction leaves fill out (a probe in `runs/r24_fill.rst`), so
+the project's `fill_timing` check times the filled layout with its fill
+extracted as ground, and stands in for sign-off there.
 
 Release 1.2 (tag `v1.2`, `doc/release.rst`) is r23's layout with its hand-off
 views, and `signoff run --release` passed on it. Release 1.1 (tag `v1.1`) is
@@ -31,9 +39,10 @@ is commit `0b4ea28` (tag `v1.0`), signed off by r13 with the `clk` insertion
 delay missed (2.852 ns).
 
 The whole flow runs from the checkout with `make signoff`: synthesis, scan,
-the designed clock tree, routing, ECO rounds on the routed database against
-sign-off's own parasitics until a round finds nothing to repair, GDS, the
-`signoff` run and the project's checks.
+the designed clock tree, routing, metal fill, ECO rounds on the filled
+database against sign-off's own parasitics until a round finds nothing to
+repair, GDS with the front-end fill, the `signoff` run and the project's
+checks.
 
 ## Targets and results
 
@@ -115,30 +124,49 @@ Closed:
 - SRAM input antennas: a diode beside each driven SRAM input (432), and
   `antenna_strict` found no gate over the kit's ratio on r19's and r23's GDS.
 
+- Fill in the flow (from `9ec2a78`): metal fill in the database with
+  keep-outs around clock wires and signal pins, refilled after each ECO
+  session that edits, and Activ and GatPoly fill in the GDS outside every
+  cell. `make floorplan-check` fills the placed database and fails on a fill
+  square beside a pin. `make check-density` (the kit's density deck and an
+  own window count that must agree with it) passed every layer but TopMetal2
+  on r24, and fails on the GDS before its Activ fill. `make
+  check-fill-timing` passed on r24 and fails on fill bars beside every clock
+  wire (`clk` insertion 3.142 ns).
+- The ECO's `repair_design` leaves alone the nets that reach the fanout
+  limit only with antenna diodes. r24's ECO added no fanout buffer, where
+  r23's added 18 (14 in `shift`).
+
 Flat timing across levels and a shared IR-drop budget do not apply, because
 the block is one level with no hardened partition.
 
 Open:
-- `signoff/pending` keeps one row, `antenna_strict`, with a `tool:` reason.
-  Sign-off's antenna check is OpenROAD's `check_antennas` on the final
-  database, which takes the gate areas of the cell and SRAM views, and its
-  DRC runs no antenna deck. The kit's own antenna deck counts a gate as
-  protected on every layer once any diffusion is on its net. Neither can see
-  what the diodes were added for. Tried again with signoff 1.6d on r22's
-  layout: its antenna check passed (0 nets) where the project's check found
-  four gate polygons over the ratio. The project's `antenna_strict` check
-  (`make check-antenna-strict`) runs a copy of that deck, made at run time,
-  that counts protection layer by layer, and stands in for that part. It
-  passes on r19's and r23's layouts, and found five SRAM input gates over
-  the ratio on r13's GDS (release 1.0), four on r16's and four gate polygons
-  of a logic net on r22's.
+- `signoff/pending` keeps two rows, each with a `tool:` reason.
+  - `fill_timing`: sign-off's extraction leaves the metal fill out, so
+    sign-off times the block as if it had none. A probe on a small database
+    read a net at 4.6064 fF with and without fill beside it, and at
+    6.4642 fF with the same bars on `VSS` (`runs/r24_fill.rst`). The
+    project's `fill_timing` check (`make check-fill-timing`) extracts a copy
+    of the final database with its fill on `VSS` through the same command,
+    times it as sign-off does and holds it to every timing limit. Grounded
+    fill bounds the effect from above. On r24 the fill took setup from
+    +0.140 to +0.031 ns and moved `clk` insertion from 2.627 to 2.638 ns.
+  - `antenna_strict`: sign-off's antenna check is OpenROAD's
+    `check_antennas` on the final database, which takes the gate areas of
+    the cell and SRAM views, and its DRC runs no antenna deck. The kit's own
+    antenna deck counts a gate as protected on every layer once any
+    diffusion is on its net. Neither can see what the diodes were added for.
+    Tried again with signoff 1.6d on r22's layout: its antenna check passed
+    (0 nets) where the project's check found four gate polygons over the
+    ratio. The project's `antenna_strict` check (`make check-antenna-strict`)
+    runs a copy of that deck, made at run time, that counts protection layer
+    by layer, and stands in for that part. It passes on r19's and r23's
+    layouts, and found five SRAM input gates over the ratio on r13's GDS
+    (release 1.0), four on r16's and four gate polygons of a logic net on
+    r22's.
 - Sign-off's `antenna` check reads the final database, whose antenna rules
   the flow has scaled to 95% of the kit's, so it judged r23 at 95%. The
   project's `antenna_strict` check counts the kit's limits on the GDS.
-- The ECO's `shift` session still counts antenna diodes as fanout in
-  `repair_design`: in r23 it added 14 buffers in 11 nets that sign-off, which
-  counts diodes as capacitance only, passes. The ECO's own stop test leaves
-  diodes out, so the rounds still end.
 - The worst clock-pin slew is 126.6 ps at typical (limit 150 ps), just under
   the ECO's 130 ps trigger.
 - The ECO's clock-pin slew repair puts one `sg13g2_buf_4` on each slow net.
@@ -146,22 +174,31 @@ Open:
   round added a stage. The tree now keeps those pins fast (in r23 no SRAM
   pin was over the ECO's 130 ps trigger, and two buffers went on
   `read_pending` flop nets), but the repair itself was left as it is.
-- The Liberty models' port checks: at the slow corner 22 checks of `smp_*`
-  and `bin_ready` read up to 0.28 ns (3.5% of the period) more slack than the
-  netlist in r23's views (r19: 0.27 ns, r12: 0.30 ns), since the model's check
-  arcs carry no derate; the integration notes give the margin. Every view of
-  r23 passed its read-back, which failed as it should on a SPEF with one
-  resistor changed (r10's views). Each Liberty model is written in a session
-  of its own corner.
+- The Liberty models carry the SDC's derate in their check arcs from r24 on
+  (`flow/views_derate.tcl`), and `make views-readback` fails a model that
+  reads more slack than the netlist by over 1% of the period
+  (`make views-readback-model-bad` fails on a model without it). Release 1.2's
+  models still read up to 0.28 ns (3.5% of the period) too much slack on
+  `smp_*` and `bin_ready`. The setup checks of `rst_n`, `scan_in` and
+  `scan_out`, which the SDC bounds with `set_max_delay
+  -ignore_clock_latency`, are not compared, and clock-to-output arcs are
+  nominal cell delays for the chip's own derate.
 - Three mutants survive. Two change nothing that any input can reach (the
   clear address is already 0 when a clear begins; a pool select register is
   always loaded before it is read), and one is in the stride doubling of the
   dispersion lanes, which `LANES` = 1 never uses.
-- Sign-off's DRC did not check density, and the layout has no metal fill.
-  The kit's density deck on r12's GDS alone: every layer but GatPoly under
-  the whole-chip minimum (Metal2 17.1%), and Metal1 to Metal5 under the
-  window minimum in places; the chip fills over the block
-  (`doc/integration.rst`).
+- Release 1.2 has no fill. From r24 on the block is filled, and the kit's
+  density deck passes every layer but TopMetal2 on the block alone
+  (`make check-density`; Activ is the closest, at 35.95% against 35%).
+  Sign-off's own density rules (`[decks] density`) stay off, because they
+  hold the block's extent to the whole chip's rules, TopMetal2's minimum
+  among them, and TopMetal2 belongs to the chip.
+- Refilling after an ECO session makes the fill of each layer afresh, so it
+  moves fill beyond the changed nets (r24: 3% of the shapes after 8 nets).
+- The ECO stage removes the base flow's decap cells with the other fill
+  cells and puts back plain fill cells only (r23 and r24: 9,194
+  `sg13g2_decap_8` and 2,167 `sg13g2_decap_4`). Kept, they would add Activ,
+  which has the least density margin.
 
 ## Tools
 
