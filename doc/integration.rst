@@ -8,14 +8,16 @@ registers and ordering rules are in the Interface note, and the derivations
 behind the budgets are in the specification.
 
 Measured figures below come from the runs that each table's title names: r08
-(after two ECO rounds), r12 (after three ECO rounds), r19 and r23. r12's and
+(after two ECO rounds), r12 (after three ECO rounds), r19, r23 and r25. r12's and
 r19's layouts have the same outline, pins and supply pin shapes as r08's. r23's
 has the same outline, supply pin shapes and pin positions along each edge, but
 its signal pins lie inside the outline. Release 1.0 is r13's layout, which a
 ``make signoff`` from an empty ``build/`` rebuilt identical to r12's database,
 so the r12 figures are release 1.0's. r19 is the layout of release 1.1, and r23
-that of release 1.2. Each topic has one table, so that a later run replaces a
-table as a whole.
+that of release 1.2. r25, the layout of release 1.3, is r23's routed layout
+with its fill and the ECO's few cells, and its outline, pins, supplies, clock
+tree, IR drop and scan chains read as r23's, so the r23 tables stand for it.
+Each topic has one table, so that a later run replaces a table as a whole.
 
 Outline and abstract
 --------------------
@@ -303,89 +305,171 @@ r19 and r23 were timed with the present constraints: ``scan_en`` held at 0 in ``
 and timed as an input with its 10 ns budget in ``shift``, so the shift paths
 and the capture after ``scan_en`` falls are both timed at 40 ns.
 
-Metal fill
-----------
+Fill
+----
 
-The block ships without metal fill. Its GDS holds no filler and no no-fill
-shapes, and sign-off's DRC did not check density. Fill is therefore the
-chip's job, over the block as well as around it.
+The block ships filled on every layer but TopMetal2, and each filled layer
+meets the kit's density rules on the block alone. The chip adds no fill over
+the block below TopMetal2.
 
-To show how much fill the block needs, we ran the kit's density deck
-(``run_drc.py --density_only``) on r12's GDS alone. The deck then takes the
-block's extent as the chip area, so its whole-chip figures are the block's own
-density.
+* Metal1 to Metal5 and TopMetal1 are filled in the database by OpenROAD's
+  ``density_fill`` (``flow/fill.tcl``, rules in ``flow/fill.json``), after
+  routing and again after each ECO session that edits the layout. The squares
+  are 1 to 5 um on Metal1 to Metal5 and 5 or 10 um on TopMetal1. They keep
+  0.42 um from drawn metal and from each other on Metal1 to Metal3, 1.0 um
+  from drawn metal on Metal4 and Metal5, and 3 um on TopMetal1.
+* Fill keeps 1.5 um more from a clock wire on the wire's own layer, and
+  0.5 um from it on the layers above and below, because the tree's insertion
+  delay and skew have the thinnest margins.
+* Activ and GatPoly fill is added to the GDS alone (``flow/fill_feol.py``),
+  in the top cell and outside every cell, with the kit's spacing to every
+  front-end shape. There is little room outside the cells, so it lies mostly
+  in the bands between the core and the outline.
+* Every fill shape keeps 1 um from the outline (3 um on TopMetal1), and none
+  comes within 2 um of a signal pin on the pin's layer or the layers next to
+  it. Each pin touches the outline, so a chip wire that reaches it across the
+  outline meets no fill within the kit's spacing. ``make floorplan-check``
+  fills the placed database and fails on a fill square beside a pin.
 
-.. list-table:: Density of the bare block against the kit's rules, r12 GDS
+The GDS merge puts the metal fill in a cell of its own, which the flow
+flattens into ``redwing_nufft``. Fill is on datatype 22 of each layer.
+
+.. list-table:: Density of the filled block against the kit's rules, r25 GDS
    :header-rows: 1
 
-   * - Layers
+   * - Layer
      - Kit, whole chip
-     - Kit, any 800 x 800 um window, drawn and fill
+     - Kit, any 800 x 800 um window
      - Block, whole
-     - Block, windows under the minimum
+     - Block, lowest window
+     - Block, highest window
    * - Activ
      - 35% to 55%
      - 25% to 65%
-     - 32.2%
-     - None
+     - 35.95%
+     - 31.98%
+     - 38.68%
    * - GatPoly
-     - At least 15%
+     - at least 15%
      -
-     - 18.4%
-     -
+     - 18.35%
+     - 17.45%
+     - 19.91%
    * - Metal1
      - 35% to 60%
      - 25% to 75%
-     - 27.5%
-     - 4, lowest 22.9%
+     - 41.69%
+     - 39.77%
+     - 45.64%
    * - Metal2
      - 35% to 60%
      - 25% to 75%
-     - 17.1%
-     - 24, lowest 10.3%
+     - 37.38%
+     - 30.51%
+     - 43.03%
    * - Metal3
      - 35% to 60%
      - 25% to 75%
-     - 21.0%
-     - 12, lowest 12.7%
+     - 39.67%
+     - 33.45%
+     - 44.56%
    * - Metal4
      - 35% to 60%
      - 25% to 75%
-     - 18.1%
-     - 15, lowest 9.6%
+     - 38.63%
+     - 30.61%
+     - 43.97%
    * - Metal5
      - 35% to 60%
      - 25% to 75%
-     - 16.8%
-     - 24, lowest 11.6%
+     - 47.70%
+     - 41.79%
+     - 52.38%
    * - TopMetal1
      - 25% to 70%
      -
-     - 13.6%
-     -
+     - 46.49%
+     - 41.94%
+     - 49.26%
    * - TopMetal2
      - 25% to 70%
      -
      - 0%
-     -
+     - 0%
+     - 0%
 
-On its own the block is under the whole-chip minimum on every layer but
-GatPoly, and Metal1 to Metal5 also fail the window rule over the block itself.
-The block is 2,466 x 1,644 um, so many 800 x 800 um windows lie wholly on it,
-and fill around the block can't bring them up. No window was over a maximum.
+``make check-density`` runs the kit's density deck (``run_drc.py
+--density_only``) on the GDS alone, so the deck takes the block's extent as
+the chip, and measures the 24 windows of 800 x 800 um (400 um step) that lie
+wholly on the block. The deck reported no marker but TopMetal2's global
+minimum. Before fill (r23), Metal1 to Metal5, TopMetal1 and Activ were under
+the whole-chip minimum, with Metal2 at 17.2% and a Metal4 window at 9.6%.
+Activ has the least margin, since it can be filled only outside the cells.
 
-The kit's KLayout fill script (``filler.py`` among the kit's KLayout scripts)
-runs the kit's Activ and GatPoly, Metal, and TopMetal fill macros. They fill
-inside the seal ring only, so they run on the assembled chip. They keep their
-own spacing to every drawn shape (for example 0.42 um from Metal1 to Metal5 and
-3 um on TopMetal1 and TopMetal2), so fill never touches the block's shapes. Two
-points need care:
+Sign-off's own density rules stay off, because they hold the block's extent
+to the whole chip's rules, the TopMetal2 minimum among them.
 
-* TopMetal2 fill must be made after the chip's TopMetal2 straps over the block
-  are drawn, so that it keeps its 3 um from them.
-* Fill adds coupling capacitance that r23's extraction did not see. r23's hold
-  margin was +0.034 ns at the fast corner, so the chip should time the block
-  again with its fill.
+What is left to the chip:
+
+* TopMetal2 over the block, with its straps and its fill. The block draws
+  nothing on TopMetal2, so TopMetal2 fill made after the straps keeps its
+  3 um from them.
+* Fill around the block, at the kit's spacing from the block's shapes. The
+  block's metal and front-end fill keep 1 um from the outline (3 um on
+  TopMetal1), so the chip's own shapes may come to the outline on the metal
+  layers, and its Cont, GatPoly and NWell to 0.1 um and its PWell:block to
+  0.5 um from it.
+* The chip may draw over the block only on TopMetal2. The abstract blocks
+  Metal1 to TopMetal1 over the whole block.
+
+Timing with fill
+~~~~~~~~~~~~~~~~
+
+Sign-off's extraction leaves the fill out, so sign-off times the block as
+if it had none. A probe on a small database showed it: a 49 um Metal2 net
+read 4.6064 fF at the slow corner with and without fill bars 0.5 and 1.0 um
+beside it, and 6.4642 fF with the same bars on ``VSS``
+(``runs/r24_fill_probe.sh``, ``runs/r24_fill.rst``).
+
+``make check-fill-timing`` therefore extracts a copy of the final database
+with its fill moved to ``VSS``, through the same sign-off command, and times
+it as sign-off does. Grounded fill couples more than floating fill, so these
+figures bound the fill's effect from above.
+
+.. list-table:: Timing of r25 without fill (sign-off's extraction) and with its fill extracted as ground
+   :header-rows: 1
+
+   * - Figure
+     - Without fill
+     - With fill
+   * - Setup, ``func``, slow
+     - +0.140 ns
+     - +0.034 ns
+   * - Setup, ``shift``, slow
+     - +14.12 ns
+     - +12.98 ns
+   * - Hold, ``func``, fast
+     - +0.035 ns
+     - +0.052 ns
+   * - Hold, ``shift``, fast
+     - +0.016 ns
+     - +0.052 ns
+   * - ``clk`` insertion and skew, slow
+     - 2.627 ns, 0.541 ns
+     - 2.638 ns, 0.533 ns
+   * - ``hclk`` insertion and skew, slow
+     - 0.726 ns, 0.187 ns
+     - 0.727 ns, 0.188 ns
+   * - Worst clock-pin slew, typical
+     - 126.6 ps
+     - 131.9 ps
+   * - Worst capacitance slack, slow
+     - 13.6 fF
+     - 2.3 fF
+
+Fill takes up to 0.106 ns from the worst ``func`` setup path and adds to
+every hold margin. The SPEF and the Liberty models are sign-off's, without the
+fill, so chip timing that uses them should allow for these differences.
 
 Eight engines
 -------------
@@ -458,16 +542,32 @@ The fast Liberty is built with the SRAM macro's fast model, which IHP gives at
 drive on the inputs.
 
 ``make views`` writes the views from the final layout and the folder of the
-sign-off run that read it, and ``make views-readback`` reads each back. On r12,
-on r13 (release 1.0), on r19 (release 1.1) and on r23 (release 1.2) every view
-passed; the SPEF files are
-sign-off's own. Each Liberty model is written in a session that holds only its
-own corner, so that neither takes the other corner's delays. The slow Liberty
-model is optimistic on the ``smp_*`` and ``bin_ready`` checks, because its
-check arcs carry no derate: by up to 0.30 ns (3.7% of the period) in r12 and
-0.27 ns (3.4%) in r19 and 0.28 ns (3.5%, ``bin_ready`` setup, 22 checks over
-3%) in r23. Budget those ports with 0.30 ns of margin
-(``runs/r12_signoff.rst``, ``runs/r10_views.rst``).
+sign-off run that read it, and ``make views-readback`` reads each back. The
+SPEF files are sign-off's own. Each Liberty model is written in a session that
+holds only its own corner, so that neither takes the other corner's delays.
+
+The Liberty models carry the block's 5% OCV in their setup and hold arcs.
+OpenSTA's ``write_timing_model`` writes those arcs without the SDC's derate,
+so the views flow times each one again, with and without the derate, and adds
+the difference (``flow/views_derate.tcl``). Clock-to-output arcs are nominal
+cell delays and take the chip's own derate (``set_timing_derate -early 0.95
+-late 1.05``) like any other cell. The check arcs must not be derated again.
+
+The read-back fails when a model reads more slack than sign-off's timing of
+the final netlist with its SPEF by over 1% of the clock period, on any port
+check at either corner. On r25's layout the largest such difference is
+0.012 ns (0.15%) at the slow corner and 0.005 ns (0.07%) at the fast one.
+``make views-readback-model-bad`` writes the slow model without the derate
+and fails, on r23's layout with 32 port checks of ``bin_ready`` and
+``smp_*`` over 1% (worst 2.10%, ``bin_ready`` setup). In releases 1.0 to 1.2
+the models were written without the derate and read up to 0.30 ns (3.7% of
+the period) too much slack on those ports. No margin is needed for them now.
+
+The setup checks of ``rst_n``, ``scan_in`` and ``scan_out`` are not compared.
+The SDC bounds them with ``set_max_delay -ignore_clock_latency``, which a
+check arc, with the block's clock latency in it, can't express. Output hold
+reads up to 0.012 ns more slack than the netlist at the slow corner, because
+each output has one clock-to-output arc built from its latest path.
 
 Estimates
 ---------

@@ -1,37 +1,50 @@
-Release 1.2
+Release 1.3
 ===========
 
-Release 1.2 is the ``redwing_nufft`` hard macro for IHP SG13G2 with one
+Release 1.3 is the ``redwing_nufft`` hard macro for IHP SG13G2 with one
 dispersion lane (``LANES`` = 1), as the chip team receives it. It is tag
-``v1.2``, whose layout r23 built with one ``make signoff`` from an empty
-``build/`` at commit ``ca2ff85``; ``main`` carries that flow from merge
-``c610d07``, and later commits up to the tag change only records and
+``v1.3``, whose layout r25 built with one ``make signoff`` from an empty
+``build/`` at commit ``51131b4``; ``main`` carries that flow from merge
+``607c167``, and later commits up to the tag change only records and
 documents. Its RTL is the one that the specification declares frozen, and
 everything after the RTL is rebuilt by ``make`` from the checkout and the
 installed tools.
 
-Release 1.2 is signed off. Sign-off gave SIGNOFF PASS, ``signoff run
---release`` on the same layout gave SIGNOFF PASS, and every project check
-passed, ``antenna_strict`` among them.
+Release 1.3 is signed off. Sign-off gave SIGNOFF PASS with the filled
+layout, ``signoff run --release`` on the same layout gave SIGNOFF PASS, and
+every project check passed.
 
-Changes from release 1.1
+Changes from release 1.2
 ------------------------
+
+* The block is filled. Metal1 to Metal5 and TopMetal1 carry fill in the
+  database and the GDS, and Activ and GatPoly in the GDS, so that each layer
+  meets the kit's density rules on the block alone. TopMetal2 stays empty for
+  the chip. The integration notes give the density of each layer and what is
+  left to the chip.
+* Sign-off's extraction leaves fill out. The project's ``fill_timing`` check
+  times the layout with its fill extracted as ground, against every timing
+  limit, and passed: with the fill as ground, ``func`` setup is
+  +0.034 ns, hold +0.052 ns, and ``clk`` insertion 2.638 ns.
+* The Liberty models carry the SDC's 5% derate in their setup and hold arcs.
+  No port check of either model reads more slack than sign-off's timing of
+  the netlist by over 1% of the period (largest 0.15% at the slow corner and
+  0.07% at the fast one), where release 1.2's slow model read up to 0.28 ns
+  (3.5%) too much. The integration notes no longer ask for 0.30 ns of
+  margin.
+* The ECO adds no buffer for fanout that only antenna diodes make (release
+  1.2: 18 such buffers).
+
+Changes from release 1.1 to 1.2
+-------------------------------
 
 * The signal pins lie inside the outline, each touching its edge, in the GDS
   and the abstract. In release 1.1 each was centred on the outline and
   reached 0.3 um past it. Pin positions along the edges are unchanged.
 * The antenna repair works to 95% of the kit's ratios, from global routing
-  through the ECO. No input pin is over 95% of its cumulative limit on the
-  final database (r22, the run before, had a net at 199.98 of 200 that the
-  project's stricter count put at 200.7).
-* The flow repairs slew and capacitance to 75% of each limit, and the base
-  layout reaches sign-off's extraction with no miss in ``func``.
-* The tree stage works in a fixed order, so the flow gives the same layout
-  from run to run; the scan-enable trees and the ECO's buffers take at most
-  seven loads a net.
-* Timing and tree figures moved a little: ``func`` setup +0.131 ns (1.1:
-  +0.152 ns), hold +0.034 ns (+0.029 ns), ``clk`` insertion 2.627 ns
-  (2.572 ns) and skew 0.541 ns (0.468 ns) at the slow corner.
+  through the ECO.
+* The flow repairs slew and capacitance to 75% of each limit, and works in a
+  fixed order, so it gives the same layout from run to run.
 
 Changes from release 1.0 to 1.1
 -------------------------------
@@ -68,9 +81,10 @@ Contents
      - Synthesis, scan insertion and stitching, floorplan, power grid,
        placement, the designed clock tree and routing, as hooks of
        OpenROAD-flow-scripts (``make synth`` to ``make gds``)
-   * - ECO
-     - Repair rounds on the routed database against sign-off's own
-       parasitics, routing only the nets that they touch (``make eco``)
+   * - Fill and ECO
+     - Metal fill of the routed database, repair rounds on the filled
+       database against sign-off's own parasitics, routing only the nets that
+       they touch, and the front-end fill of the GDS (``make eco``)
    * - Sign-off
      - The configuration of the ``signoff`` command with the locked limits,
        the list of open misses and the project's own checks
@@ -87,17 +101,19 @@ Contents
 Sign-off verdict
 ----------------
 
-r23 gave SIGNOFF PASS (28 passed, DRC with the kit's extra rules among them),
-and ``signoff run --release`` on the same layout gave SIGNOFF PASS (29
-passed). Every project check passed: floorplan, gated share, power ratio,
-clock tree, TopMetal2 spacing, the four-state reset simulation, the scan shift
-simulation and ``antenna_strict``. The hand-off views passed their read-back.
-The README's table holds the figures, and ``runs/r23_clean_run.rst`` is the
-record.
+r25 gave SIGNOFF PASS (28 passed, DRC with the kit's extra rules among them),
+and ``signoff run --release`` on the same layout gave SIGNOFF PASS (29 passed). Every
+project check passed: floorplan with the fill's keep-outs, gated share, power
+ratio, clock tree, TopMetal2 spacing, the four-state reset simulation, the
+scan shift simulation, ``antenna_strict``, ``fill_timing`` and ``density``.
+The hand-off views passed their read-back. The README's table holds the
+figures, and ``runs/r25_clean_run.rst`` is the record.
 
-``signoff/pending`` keeps the ``antenna_strict`` row with a ``tool:`` reason,
-because sign-off's antenna check can't see the gates that the project's check
-covers. The project's check passed on this layout.
+``signoff/pending`` keeps two rows with a ``tool:`` reason. Sign-off's
+extraction leaves the fill out, and the project's ``fill_timing`` check times
+the filled layout in its place. Sign-off's antenna check can't see the gates
+that the project's ``antenna_strict`` check covers. Both project checks
+passed on this layout.
 
 Known limitations
 -----------------
@@ -109,15 +125,19 @@ Known limitations
   clock, so the test does not screen for delay faults at 125 MHz.
 * SRAM power is an estimate. It rests on the macro's typical Liberty model
   only, which has no leakage figure, and it is part of the block's sign-off
-  power (50.5 mW at typical in r23).
+  power (50.5 mW at typical in r25).
 * Fast-corner timing of the SRAM paths rests on the macro's fast model at
   -55 C, since IHP gives none at -40 C.
-* Hold margin is +0.034 ns at the fast corner, without fill.
+* Hold margin is +0.016 ns in ``shift`` and +0.035 ns in ``func`` at the
+  fast corner in sign-off's timing, which has no fill. With the fill
+  extracted as ground both are +0.052 ns, and ``func`` setup falls from
+  +0.140 to +0.034 ns.
+* The hand-off SPEF and Liberty models are sign-off's, without the fill.
 * Three mutants survive the bench. None of them changes anything that an input
-  can reach with ``LANES`` = 1. The table lists them as r19 and r23 reported
-  them (mutants 30, 94 and 101 of the draw).
+  can reach with ``LANES`` = 1. The table lists them as r19, r23 and r25
+  reported them (mutants 30, 94 and 101 of the draw).
 
-.. list-table:: Surviving mutants, r19 and r23
+.. list-table:: Surviving mutants, r19, r23 and r25
    :header-rows: 1
 
    * - Mutant
@@ -136,13 +156,9 @@ Known limitations
 What was not run
 ----------------
 
-* Density DRC of the block in a chip. Sign-off's DRC ran the kit's deck with
-  its extra rules in r23 (the release-bar run left the extra rules out, as
-  sign-off does for a release of over 10,000 cells), but did not check
-  density. The kit's density deck was run on the bare block of r12 for the
-  integration notes, and without fill the block is under the minimum density
-  on most layers. It was not run on r23's GDS.
-* Metal fill. The block ships without it, and the integration notes say how
-  the chip fills over it.
-* Timing with fill. The extracted parasitics have no fill in them.
+* Sign-off's own density rules. They hold the block's extent to the whole
+  chip's rules, TopMetal2's minimum among them, and TopMetal2 is left to the
+  chip. The kit's density deck ran on the block alone in ``make checks``.
+* Timing with floating fill. The fill's effect was measured with the fill
+  extracted as ground, which bounds it from above.
 * Silicon. No part of the block has been made or measured.

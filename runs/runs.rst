@@ -252,3 +252,12 @@ Overflow is from global routing, and area is the standard-cell area.
      - 0
      - fail (sign-off, extra rules): 223,249 fill squares under 1.0 um (M1Fil.a1 to M3Fil.a1); SIGNOFF FAIL
      - 61.8% of the core
+   * - r25, ``make signoff`` from an empty ``build/``: the filled flow, fill squares of 1.0 um and more
+     - ``51131b4`` (branch ``r24``, merged as ``607c167``)
+     - GDS after two ECO rounds, whole sign-off run; every project check passed, fill_timing and density among them; clk 2.627 ns (2.638 ns with fill), skew 0.541 ns
+     - +0.140 (sign-off), +0.034 with fill as ground
+     - 0
+     - +0.016 (sign-off, ``shift``), +0.052 with fill
+     - 0
+     - pass (sign-off, with the extra rules); SIGNOFF PASS
+     - 61.8% of the core

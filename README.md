@@ -9,34 +9,32 @@ FFTs in place, and sends 1,024 log-magnitude bins (unsigned Q6.10) out two per
 cycle. Two sets of four two-port 512x32 SRAMs ping-pong between gridding and
 processing. Configuration is over AHB-Lite at 50 MHz.
 
-![Routed layout of run r24](runs/r24_routed.png)
+![Routed layout of run r25](runs/r25_routed.png)
 
-**Release 1.2 (tag `v1.2`) is the last layout signed off from an empty
-`build/`: `make signoff` at `ca2ff85` (run r23, `runs/r23_clean_run.rst`)
-gave SIGNOFF PASS, and every project check of that commit passed.** It ships
-without fill.
+**`make signoff` from an empty `build/` at commit `51131b4` (run r25, record
+in `runs/r25_clean_run.rst`) gave SIGNOFF PASS with the filled layout, and
+every project check of that commit passed, `fill_timing` and `density`
+among them.** The figures below and `runs/signoff.csv` are r25's. `main`
+carries that flow from merge `607c167` on; later commits change records and
+documents only. Release 1.3 (tag `v1.3`, `doc/release.rst`) is r25's layout
+with its hand-off views, and `signoff run --release` passed on it (29
+passed).
 
-The block is now filled. Metal1 to Metal5 and TopMetal1 are filled in the
+The block is filled. Metal1 to Metal5 and TopMetal1 are filled in the
 database after routing and after each ECO session, and Activ and GatPoly in
 the GDS, so that every layer but TopMetal2 meets the kit's density rules on
-the block alone. Run r24 (`runs/r24_fill.rst`) took r23's routed base layout
-through the filled ECO, GDS, `signoff` and two of the project's checks, in
-stages rather than as one `make signoff` from an empty `build/`. Sign-off
-failed only its DRC, on 223,249 fill squares of 0.8 um, under the kit's
-1.0 um minimum filler width (M1Fil.a1 to M3Fil.a1). Commit `51131b4` takes
-that size out. r25, `make signoff` from an empty `build/` at `51131b4`, is
-the run that decides release 1.3. The figures below are r23's unless marked,
-and `runs/signoff.csv` is still r23's.
+the block alone. r24 (`runs/r24_fill.rst`), the same flow run in stages on
+r23's base layout, failed sign-off's DRC on fill squares of 0.8 um, under
+the kit's 1.0 um minimum filler width; r25 runs without them.
 
 Sign-off's extraction leaves fill out (a probe in `runs/r24_fill.rst`), so
 the project's `fill_timing` check times the filled layout with its fill
 extracted as ground, and stands in for sign-off there.
 
-Release 1.2 (tag `v1.2`, `doc/release.rst`) is r23's layout with its hand-off
-views, and `signoff run --release` passed on it. Release 1.1 (tag `v1.1`) is
-r19's layout at `1cc2e22`, with the pins centred on the outline. Release 1.0
-is commit `0b4ea28` (tag `v1.0`), signed off by r13 with the `clk` insertion
-delay missed (2.852 ns).
+Release 1.2 (tag `v1.2`) is r23's layout at `ca2ff85`, signed off without
+fill. Release 1.1 (tag `v1.1`) is r19's layout at `1cc2e22`, with the pins
+centred on the outline. Release 1.0 is commit `0b4ea28` (tag `v1.0`), signed
+off by r13 with the `clk` insertion delay missed (2.852 ns).
 
 The whole flow runs from the checkout with `make signoff`: synthesis, scan,
 the designed clock tree, routing, metal fill, ECO rounds on the filled
@@ -47,29 +45,32 @@ checks.
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`),
-on the RTL of commit `fe94236`, which has not changed since. r23 is the run
-of commit `ca2ff85`.
+on the RTL of commit `fe94236`, which has not changed since. r25 is the run
+of commit `51131b4`. Sign-off times the layout without its fill; the figures
+marked "with fill" are the project's `fill_timing` check, which extracts the
+fill as ground.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` | 8.0 ns, setup at 1.08 V 125 C with 5% OCV | met at sign-off, +0.131 ns worst (`func`, slow) | r23 |
-| Fabric clock `hclk` | 20.0 ns | met at sign-off | r23 |
-| Scan shift and capture | 40 ns | met at sign-off (`shift`, slow: +13.68 ns) | r23 |
-| Hold | fast corner, 50 ps uncertainty | met at sign-off, +0.034 ns worst in both modes | r23 |
-| Ports | budgets of the Interface note | met at sign-off in both modes | r23 |
-| Clock insertion | at most 2.7 ns | 2.627 ns (`clk`), 0.726 ns (`hclk`), sign-off parasitics, slow | r23 |
-| Clock skew | within 0.6 ns | 0.541 ns (`clk`), 0.187 ns (`hclk`) | r23 |
-| Clock-pin slew | 150 ps at typical | met at sign-off, worst 126.6 ps | r23 |
-| Slew, capacitance, fanout | Liberty's and the SDC's | met at sign-off; worst 286.4 fF of 300 fF | r23 |
-| Outline | 1.5:1 at 54% starting utilization | die 2,466.00 x 1,644.00 um, 54.0%; 61.8% after routing | r02, r23 |
-| Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | held by `make floorplan-check`; nothing on TopMetal2 (TM2.bR check) | r02, r23 |
-| Static IR drop | within 3% per rail | 0.071% on `VDD` (0.855 mV), 0.078% on `VSS` (0.935 mV), static, fed at the block's 34 TopMetal1 pin shapes of each rail | r23 |
-| Idle power | at most 15% of sustained | 7.37% (standard cells, routed, sign-off parasitics) | r23 |
-| Half-rate power | at most 65% of sustained | 54.11% | r23 |
-| Sustained power | (reported) | 34.36 mW standard cells and 16.92 mW SRAM (estimate, typical model); sign-off's figure 50.51 mW | r23 |
-| Gated flops | at least 90% | 99.38% | r23 |
-| Latency | at most 8,000 cycles | 7,764 cycles (`bench_latency_cycles`) | r02, r23 |
-| Processing | at most 10,000 cycles | 7,761 cycles (`bench_process_cycles`) | r02, r23 |
+| Core clock `clk` | 8.0 ns, setup at 1.08 V 125 C with 5% OCV | met at sign-off, +0.140 ns worst (`func`, slow); +0.034 ns with fill | r25 |
+| Fabric clock `hclk` | 20.0 ns | met at sign-off and with fill | r25 |
+| Scan shift and capture | 40 ns | met at sign-off (`shift`, slow: +14.12 ns; +12.98 ns with fill) | r25 |
+| Hold | fast corner, 50 ps uncertainty | met at sign-off, +0.035 ns (`func`) and +0.016 ns (`shift`); +0.052 ns with fill | r25 |
+| Ports | budgets of the Interface note | met at sign-off in both modes | r25 |
+| Clock insertion | at most 2.7 ns | 2.627 ns (`clk`), 0.726 ns (`hclk`), sign-off parasitics, slow; 2.638 ns with fill | r25 |
+| Clock skew | within 0.6 ns | 0.541 ns (`clk`), 0.187 ns (`hclk`); 0.533 ns with fill | r25 |
+| Clock-pin slew | 150 ps at typical | met at sign-off, worst 126.6 ps; 131.9 ps with fill | r25 |
+| Slew, capacitance, fanout | Liberty's and the SDC's | met at sign-off; worst 286.4 fF of 300 fF; 2.3 fF of slack with fill | r25 |
+| Density | the kit's rules on the block alone, TopMetal2 left to the chip | met on every filled layer; lowest Activ 35.95% (minimum 35%), Metal2 37.38%, lowest window 30.51% (Metal2) | r25 |
+| Outline | 1.5:1 at 54% starting utilization | die 2,466.00 x 1,644.00 um, 54.0%; 61.8% after routing | r02, r25 |
+| Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | held by `make floorplan-check`; nothing on TopMetal2 (TM2.bR check) | r02, r25 |
+| Static IR drop | within 3% per rail | 0.071% on `VDD` (0.855 mV), 0.078% on `VSS` (0.932 mV), static, fed at the block's 34 TopMetal1 pin shapes of each rail | r25 |
+| Idle power | at most 15% of sustained | 7.37% (standard cells, routed, sign-off parasitics) | r25 |
+| Half-rate power | at most 65% of sustained | 54.11% | r25 |
+| Sustained power | (reported) | 34.36 mW standard cells and 16.92 mW SRAM (estimate, typical model); sign-off's figure 50.50 mW | r25 |
+| Gated flops | at least 90% | 99.38% | r25 |
+| Latency | at most 8,000 cycles | 7,764 cycles (`bench_latency_cycles`) | r02, r25 |
+| Processing | at most 10,000 cycles | 7,761 cycles (`bench_process_cycles`) | r02, r25 |
 | Cells | at most 64,000 planned | 60,553 logic cells (flat, `LANES` = 1) | r02 |
 
 ## What is closed and what is open
@@ -90,20 +91,28 @@ Closed:
 - The floorplan, power grid, scan chains, test-enable trees, the designed
   clock tree, routing, the ECO stage, GDS and the hand-off views with their
   read-back (`make views`, `make views-readback`).
-- Release 1.2 (tag `v1.2`), r23's layout from `make signoff` at `ca2ff85`:
-  `signoff run --release` passed on it (29 passed), every project check
-  passed, and its views passed their read-back. Release 1.1 at `v1.1` is
-  r19's layout; release 1.0 at `0b4ea28` (tag `v1.0`) had the `clk`
-  insertion delay listed as a miss.
-- Sign-off from an empty `build/` with every project check passing: r23
-  (`make signoff` at `ca2ff85`) passed every group in both modes at three
-  corners, DRC with the kit's extra rules among them: SIGNOFF PASS. Its ECO
-  ended after two rounds (40 and 0 nets), and `make checks` passed the
-  floorplan and core utilization, gated share, power ratio, clock tree,
-  TopMetal2 spacing, the four-state reset simulation, the scan shift
-  simulation and `antenna_strict`. Each check is seen to fail on a bad input
-  (`make check-selftest`, and `make floorplan-check-bad`). r19 (`1cc2e22`)
-  passed the same way with the pins centred on the outline.
+- Release 1.3 (tag `v1.3`), r25's filled layout from `make signoff` at
+  `51131b4`: `signoff run --release` passed on it (29 passed), every project
+  check passed, and its views passed their read-back. Release 1.2 (tag
+  `v1.2`) is r23's layout,
+  signed off without fill; release 1.1 at `v1.1` is r19's layout; release
+  1.0 at `0b4ea28` (tag `v1.0`) had the `clk` insertion delay listed as a
+  miss.
+- Sign-off from an empty `build/` with every project check passing: r25
+  (`make signoff` at `51131b4`) passed every group in both modes at three
+  corners with the filled layout, DRC with the kit's extra rules among them:
+  SIGNOFF PASS. Its ECO ended after two rounds, and `make checks` passed the
+  floorplan with the fill's keep-outs and core utilization, gated share,
+  power ratio, clock tree, TopMetal2 spacing, the four-state reset
+  simulation, the scan shift simulation, `antenna_strict`, `fill_timing` and
+  `density`. Each check is seen to fail on a bad input (`make
+  check-selftest`, and `make floorplan-check-bad`). r23 (`ca2ff85`) and r19
+  (`1cc2e22`) passed the same way without fill.
+- Hand-off views of r25 with their read-back: the Liberty models carry the
+  SDC's derate in their check arcs, and no port check reads more slack than
+  sign-off's netlist timing by over 1% of the period (largest 0.15% at slow,
+  0.07% at fast). `make views-readback-model-bad` fails a slow model written
+  without the derate (32 checks over, worst 2.10%).
 - Signal pins lie inside the outline, each touching its edge, in the layout
   and the abstract (r23; `make floorplan-check` fails a pin past the outline).
 - The flow repeats: the tree stage's balance step works in name order, and a
@@ -122,19 +131,19 @@ Closed:
   the levels whose parent can drive their loads and kept the buffers in
   front of the SRAM clock pins.
 - SRAM input antennas: a diode beside each driven SRAM input (432), and
-  `antenna_strict` found no gate over the kit's ratio on r19's and r23's GDS.
-
-- Fill in the flow (from `9ec2a78`): metal fill in the database with
-  keep-outs around clock wires and signal pins, refilled after each ECO
-  session that edits, and Activ and GatPoly fill in the GDS outside every
-  cell. `make floorplan-check` fills the placed database and fails on a fill
-  square beside a pin. `make check-density` (the kit's density deck and an
-  own window count that must agree with it) passed every layer but TopMetal2
-  on r24, and fails on the GDS before its Activ fill. `make
-  check-fill-timing` passed on r24 and fails on fill bars beside every clock
-  wire (`clk` insertion 3.142 ns).
+  `antenna_strict` found no gate over the kit's ratio on r19's, r23's and
+  r25's GDS.
+- Fill: metal fill in the database with keep-outs around clock wires and
+  signal pins, made again after each ECO session that edits, and Activ and
+  GatPoly fill in the GDS outside every cell (r25). `make floorplan-check`
+  fills the placed database and fails on a fill square beside a pin. `make
+  check-density` (the kit's density deck and an own window count that must
+  agree with it) passed every layer but TopMetal2 on r25, and fails on the
+  GDS before its Activ fill (r24). `make check-fill-timing` passed on r25 and
+  fails on fill bars beside every clock wire (`clk` insertion 3.142 ns, r23's
+  layout).
 - The ECO's `repair_design` leaves alone the nets that reach the fanout
-  limit only with antenna diodes. r24's ECO added no fanout buffer, where
+  limit only with antenna diodes. r25's ECO added no fanout buffer, where
   r23's added 18 (14 in `shift`).
 
 Flat timing across levels and a shared IR-drop budget do not apply, because
@@ -149,8 +158,8 @@ Open:
     project's `fill_timing` check (`make check-fill-timing`) extracts a copy
     of the final database with its fill on `VSS` through the same command,
     times it as sign-off does and holds it to every timing limit. Grounded
-    fill bounds the effect from above. On r24 the fill took setup from
-    +0.140 to +0.031 ns and moved `clk` insertion from 2.627 to 2.638 ns.
+    fill bounds the effect from above. On r25 the fill took setup from
+    +0.140 to +0.034 ns and moved `clk` insertion from 2.627 to 2.638 ns.
   - `antenna_strict`: sign-off's antenna check is OpenROAD's
     `check_antennas` on the final database, which takes the gate areas of
     the cell and SRAM views, and its DRC runs no antenna deck. The kit's own
@@ -160,43 +169,46 @@ Open:
     (0 nets) where the project's check found four gate polygons over the
     ratio. The project's `antenna_strict` check (`make check-antenna-strict`)
     runs a copy of that deck, made at run time, that counts protection layer
-    by layer, and stands in for that part. It passes on r19's and r23's
-    layouts, and found five SRAM input gates over the ratio on r13's GDS
+    by layer, and stands in for that part. It passes on r19's, r23's and
+    r25's layouts, and found five SRAM input gates over the ratio on r13's GDS
     (release 1.0), four on r16's and four gate polygons of a logic net on
     r22's.
 - Sign-off's `antenna` check reads the final database, whose antenna rules
-  the flow has scaled to 95% of the kit's, so it judged r23 at 95%. The
+  the flow has scaled to 95% of the kit's, so it judged r25 at 95%. The
   project's `antenna_strict` check counts the kit's limits on the GDS.
 - The worst clock-pin slew is 126.6 ps at typical (limit 150 ps), just under
-  the ECO's 130 ps trigger.
+  the ECO's 130 ps trigger, and 131.9 ps with the fill extracted as ground.
 - The ECO's clock-pin slew repair puts one `sg13g2_buf_4` on each slow net.
   In r15 that left SRAM clock pins at up to 0.232 ns at typical, and each
   round added a stage. The tree now keeps those pins fast (in r23 no SRAM
   pin was over the ECO's 130 ps trigger, and two buffers went on
   `read_pending` flop nets), but the repair itself was left as it is.
-- The Liberty models carry the SDC's derate in their check arcs from r24 on
-  (`flow/views_derate.tcl`), and `make views-readback` fails a model that
-  reads more slack than the netlist by over 1% of the period
-  (`make views-readback-model-bad` fails on a model without it). Release 1.2's
-  models still read up to 0.28 ns (3.5% of the period) too much slack on
-  `smp_*` and `bin_ready`. The setup checks of `rst_n`, `scan_in` and
-  `scan_out`, which the SDC bounds with `set_max_delay
-  -ignore_clock_latency`, are not compared, and clock-to-output arcs are
-  nominal cell delays for the chip's own derate.
+- The models' setup checks of `rst_n`, `scan_in` and `scan_out`, which the
+  SDC bounds with `set_max_delay -ignore_clock_latency`, are not compared in
+  the read-back, since a check arc with the block's clock latency in it can't
+  express that bound. Clock-to-output arcs are nominal cell delays for the
+  chip's own derate, and output hold reads up to 0.012 ns (0.15%) more slack
+  in the slow model than in the netlist. Release 1.2's models, written
+  without the derate, read up to 0.28 ns (3.5% of the period) too much slack
+  on `smp_*` and `bin_ready`.
 - Three mutants survive. Two change nothing that any input can reach (the
   clear address is already 0 when a clear begins; a pool select register is
   always loaded before it is read), and one is in the stride doubling of the
   dispersion lanes, which `LANES` = 1 never uses.
-- Release 1.2 has no fill. From r24 on the block is filled, and the kit's
+- Release 1.2 has no fill. From r25 on the block is filled, and the kit's
   density deck passes every layer but TopMetal2 on the block alone
-  (`make check-density`; Activ is the closest, at 35.95% against 35%).
-  Sign-off's own density rules (`[decks] density`) stay off, because they
-  hold the block's extent to the whole chip's rules, TopMetal2's minimum
-  among them, and TopMetal2 belongs to the chip.
+  (`make check-density`). Activ has the least margin (35.95% against 35%),
+  since it can be filled only outside the cells.
+- Sign-off's own density rules (`[decks] density`) stay off: they hold the
+  block's extent to the whole chip's rules, TopMetal2's minimum among them,
+  and TopMetal2 belongs to the chip.
+- The fill's effect on timing is bounded with grounded fill; no extraction
+  here treats it as floating. The hand-off SPEF and models are sign-off's,
+  without the fill.
 - Refilling after an ECO session makes the fill of each layer afresh, so it
-  moves fill beyond the changed nets (r24: 3% of the shapes after 8 nets).
+  moves fill beyond the changed nets (r25: 3% of the shapes after 8 nets).
 - The ECO stage removes the base flow's decap cells with the other fill
-  cells and puts back plain fill cells only (r23 and r24: 9,194
+  cells and puts back plain fill cells only (r23 and r25: 9,194
   `sg13g2_decap_8` and 2,167 `sg13g2_decap_4`). Kept, they would add Activ,
   which has the least density margin.
 
