@@ -80,6 +80,20 @@ power-breakdown:
 	CHECK_TOP=$(CHECK_TOP) POWER_BREAKDOWN=$(POWER_BREAKDOWN) $(CHECK_SCRIPTS)/power_breakdown.sh $(POWER_WORK) \
 		$(SIGNOFF_REPORT) $(SIGNOFF_RECORD)
 
+# CELLS BY KIND
+# Count and area of the standard cells by kind, with the cell power of the power_ratio runs in POWER_WORK, which
+# must have been made from the same database. CELL_POWER=0 leaves the power out. flow/cell_compare.py sets two
+# reports side by side.
+CELL_DESIGN ?= $(CHECK_RESULTS)/6_final.odb
+CELL_REPORT ?= $(CHECK_WORK)/cell_report.tsv
+CELL_POWER ?= 1
+
+.PHONY: cell-report
+cell-report:
+	mkdir -p $(dir $(CELL_REPORT))
+	CELL_DESIGN=$(CELL_DESIGN) CELL_REPORT=$(CELL_REPORT) CELL_POWER=$(CELL_POWER) CELL_POWER_WORK=$(POWER_WORK) \
+		$(OPENROAD_SCRIPT) $(FLOW_PROJECT)/flow/cell_report.tcl
+
 # BAD INPUTS
 # Each target plants one fault in a copy of the check's input and passes only when the check fails on it
 # for that fault.
