@@ -256,11 +256,20 @@ proc load_changed_nets {} {
 }
 
 # ROOM FOR THE REPAIR
-# Fill cells and metal fill leave, so that new and larger cells find room and the router sees no fill; the
-# global routes stay for the incremental router. The metal fill is made again once the round is routed.
+# Plain fill cells and metal fill leave, so that new and larger cells find room and the router sees no fill; the
+# global routes stay for the incremental router. The metal fill is made again once the round is routed. The
+# decaps of the base flow stay, locked in place like every unchanged cell, since decaps placed after routing
+# break the kit's Metal1 spacing and remove_fillers would take them out too.
 set fill_before [fill_shapes]
 remove_metal_fill
-remove_fillers
+set fill_cells 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+    incr fill_cells
+  }
+}
+puts "eco: $fill_cells fill cells removed"
 global_route -start_incremental
 
 # ELECTRICAL MISSES LEFT BY REPAIR_DESIGN
