@@ -277,9 +277,16 @@ proc first_stage {inst clock} {
   return [expr {$foreign && $loads eq "D"}]
 }
 
+# Spare flops (spare_*) have their clock tied and belong to no chain.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
 }
@@ -314,7 +321,8 @@ foreach chain {0 1 2 3 4 5 6 7} {
   set lengths($chain) $length
   incr flops_in_chains $length
 }
-check [expr {$flops_in_chains == $scan_flops}] "every scan flop is in a chain ($flops_in_chains of $scan_flops)"
+check [expr {$flops_in_chains == $scan_flops}] \
+  "every scan flop is in a chain ($flops_in_chains of $scan_flops, $spare_flops spare flops aside)"
 set clk_lengths [lmap chain {0 1 2 3 4 5 6} {set lengths($chain)}]
 check [expr {[tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths] <= 2}] \
   "clk chains balanced ($clk_lengths)"

@@ -57,7 +57,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 
 # CLOCK TREE
 # clock_tree.tcl builds the trunk and the region taps, and sets CTS_ARGS to the tap and gate nets that the tree

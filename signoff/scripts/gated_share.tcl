@@ -25,13 +25,19 @@ if {[llength $gate_cells] == 0} {
 puts "clock gate cells: $gate_cells"
 
 # CLOCK SOURCE OF EVERY FLOP
+# Spare flops (spare_*) have their clock tied low and are counted apart.
 set flops 0
 set gated 0
+set spares 0
 array set ungated {}
 set unknown {}
 foreach clock_pin [all_registers -edge_triggered -clock_pins] {
   set register [get_cells -of_objects $clock_pin]
   if {[get_property [get_property [get_lib_cells -of_objects $register] library] filename] ne $liberty} {
+    continue
+  }
+  if {[string match spare_* [get_full_name $register]]} {
+    incr spares
     continue
   }
   incr flops
@@ -77,7 +83,7 @@ foreach clock_pin [all_registers -edge_triggered -clock_pins] {
 if {$flops == 0} {
   fail "no flip-flop in $::env(CHECK_DESIGN)"
 }
-puts "flip-flops: $flops"
+puts "flip-flops: $flops, spares aside: $spares"
 puts "behind a clock gate: $gated"
 foreach source [lsort [array names ungated]] {
   puts "straight from $source: [llength $ungated($source)]"

@@ -96,10 +96,17 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
   incr chained $length
 }
 
+# Spare flops (spare_*) belong to no chain.
 set flops 0
+set spares 0
 foreach cell [all_registers -edge_triggered -cells] {
-  if {[get_property [get_property [get_lib_cells -of_objects $cell] library] filename] eq $liberty} {
+  if {[get_property [get_property [get_lib_cells -of_objects $cell] library] filename] ne $liberty} {
+    continue
+  }
+  if {[string match spare_* [get_full_name $cell]]} {
+    incr spares
+  } else {
     incr flops
   }
 }
-puts "FLOPS $flops chained $chained"
+puts "FLOPS $flops chained $chained spares $spares"
