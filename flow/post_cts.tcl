@@ -127,6 +127,90 @@ proc clock_arrivals {} {
   return $arrivals
 }
 
+# WEAK DRIVE FOR EARLY BRANCHES
+# The tree builder drives every branch with sg13g2_buf_16, which is a third of the block's clock power. A tree
+# buffer whose sinks all arrive at least drive_lead ahead of the latest sink has time to spare, so it takes the
+# smallest buffer whose output slew stays within drive_slew at the slow corner, and the balance below adds what
+# delay the branch still lacks. Weak branches spread their sinks wider, so the balance places more, smaller
+# delay cells, but the tree's power still falls by a quarter. Branches that reach an SRAM keep their drive.
+set drive_lead 0.25
+set drive_slew 0.10
+
+proc branch_arrivals {inst arrivals} {
+  set times {}
+  foreach iterm [[[output_iterm $inst] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[[$load getMaster] isBlock]} {
+      lappend times none
+    } elseif {[dict exists $arrivals $iterm]} {
+      lappend times [dict get $arrivals $iterm]
+    } elseif {[string match clkload* [$load getName]]} {
+      continue
+    } elseif {[string match clkbuf_* [$load getName]]} {
+      lappend times {*}[branch_arrivals $load $arrivals]
+    } else {
+      lappend times none
+    }
+  }
+  return $times
+}
+
+proc weak_branches {lead} {
+  set arrivals [clock_arrivals]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set branches {}
+  foreach inst [by_name [[ord::get_db_block] getInsts]] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set times [branch_arrivals $inst $arrivals]
+    if {[llength $times] > 0 && "none" ni $times && [tcl::mathfunc::max {*}$times] <= $latest - $lead} {
+      lappend branches $inst
+    }
+  }
+  return [list $latest $branches]
+}
+
+lassign [weak_branches $drive_lead] latest_before branches
+set sizes [dict create]
+foreach cell {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+  foreach inst $branches {
+    replace_cell [$inst getName] $cell
+  }
+  estimate_parasitics -placement
+  set weak {}
+  foreach inst $branches {
+    set pin [sta::find_pin [string map {\\ {}} "[$inst getName]/X"]]
+    if {$cell eq "sg13g2_buf_16" || [get_property $pin slew_max] <= $drive_slew} {
+      dict incr sizes $cell
+    } else {
+      lappend weak $inst
+    }
+  }
+  set branches $weak
+}
+
+# A branch whose sinks came within 60 ps of the latest goes back to full drive, so that the insertion delay does
+# not grow.
+set arrivals [clock_arrivals]
+set restored 0
+foreach inst [by_name [$block getInsts]] {
+  if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] eq "sg13g2_buf_16"} {
+    continue
+  }
+  if {[tcl::mathfunc::max {*}[branch_arrivals $inst $arrivals]] > $latest_before - 0.06} {
+    replace_cell [$inst getName] sg13g2_buf_16
+    incr restored
+  }
+}
+estimate_parasitics -placement
+set latest_after [tcl::mathfunc::max {*}[dict values [clock_arrivals]]]
+puts [format "weak drive: %s, %d restored, latest sink %.3f ns before and %.3f ns after" $sizes $restored \
+  $latest_before $latest_after]
+
 set latest [tcl::mathfunc::max {*}[dict values [clock_arrivals]]]
 set target [expr {$latest - $balance_window}]
 set pass 0
