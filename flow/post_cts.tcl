@@ -275,5 +275,12 @@ estimate_parasitics -placement
 # over the estimate, hence the capacitance margin.
 repair_design -slew_margin 50 -cap_margin 30 -match_cell_footprint
 repair_timing_helper
+
+# POWER RECOVERY
+# Cells on paths with slack to spare are sized down, and a setup repair then brings every path back to the
+# flow's setup margin. On r25's placement with the weak-drive tree, the recovery alone took the worst slack from
+# 0.417 to 0.209 ns at the estimate; with the repair after it, to 0.405 ns, for 9,000 um2 less cell area.
+repair_timing -recover_power 100
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint
 detailed_placement
 check_placement -verbose
