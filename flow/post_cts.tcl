@@ -262,6 +262,9 @@ foreach margin {0.12 0.05 0.0 0.0} {
 }
 global_connect
 
+# SCAN CHAINS ALONG THE TREE
+source $::env(FLOW_DIR)/scan_reorder.tcl
+
 # PORT BUDGETS FROM THE BUILT TREE
 # The SDC is read again now that the tree exists, so that every port budget counts from the mean clock arrival.
 set ::clock_tree_built 1
@@ -274,7 +277,7 @@ estimate_parasitics -placement
 # extracted than the global route estimate, so they are buffered down to it. Routed loads came out up to a third
 # over the estimate, hence the capacitance margin.
 repair_design -slew_margin 50 -cap_margin 30 -match_cell_footprint
-repair_timing_helper
+repair_timing_helper -setup
 
 # POWER RECOVERY
 # Cells on paths with slack to spare are sized down, and a setup repair then brings every path back to the
@@ -282,5 +285,17 @@ repair_timing_helper
 # 0.417 to 0.209 ns at the estimate; with the repair after it, to 0.405 ns, for 9,000 um2 less cell area.
 repair_timing -recover_power 100
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint
+
+# HOLD IN TWO PASSES
+# The hold repair inserts only the buffer with the most delay, so in r25 the 1,494 endpoints under the margin got
+# 1,616 sg13g2_dlygate4sd3_1 of 0.58 ns, though most of them missed it by less than 50 ps. The first pass mends
+# with that cell the misses that one sg13g2_buf_1 can't (70 ps at the fast corner), and the second mends the rest
+# with sg13g2_buf_1 alone.
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin [expr {$hold_margin - 0.07}] -match_cell_footprint -verbose
+set long_cells [get_lib_cells {*/sg13g2_dlygate4sd* */sg13g2_buf_2 */sg13g2_buf_4 */sg13g2_buf_8 */sg13g2_buf_16}]
+set_dont_use $long_cells
+repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -verbose
+unset_dont_use $long_cells
 detailed_placement
 check_placement -verbose
