@@ -29,13 +29,6 @@ read_db $::env(ECO_INPUT)
 # The routed database carries the antenna rules at 95% of the kit's from global routing; this only reports them.
 source $project/flow/antenna_margin.tcl
 antenna_margin 0.95
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
-source $project/flow/layer_rc.tcl
-source $project/flow/fill.tcl
-# The platform's own exclusions: clock gates and the latch stay as instantiated.
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # Nets that the repair adds or changes have no extracted parasitics until sign-off extracts again, and are
 # timed from wire load (EST-0027): a placement estimate on top of the SPEF leaves the buffer insertion below in
 # an inconsistent state (EST-0104). They get a wire load from their spread below, and the next round times them
@@ -43,6 +36,17 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
 read_spef -corner typ $::env(ECO_SPEF_DIR)/typ_1p20V_25C.spef
+
+# The SDC comes after the SPEF, because its port budgets count from the register whose clock arrives nearest the
+# mean, which it picks when it is read. Read before the SPEF, it picked that register from unloaded wires, and in
+# r26 the ECO read +0.024 ns of hold on a scan_in path that sign-off read at -0.017 ns.
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+source $project/flow/layer_rc.tcl
+source $project/flow/fill.tcl
+# The platform's own exclusions: clock gates and the latch stay as instantiated.
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Worst slack and total negative slack in ns, and the electrical misses, into a report of the stage.
 proc ns {seconds} {
