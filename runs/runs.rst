@@ -261,3 +261,12 @@ Overflow is from global routing, and area is the standard-cell area.
      - 0
      - pass (sign-off, with the extra rules); SIGNOFF PASS
      - 61.8% of the core
+   * - r26, ``make signoff`` from an empty ``build/``: shared ties, weak drive on early tree branches, power recovery, chains ordered along the tree, decaps kept, spare cells
+     - ``1a68252`` (branch ``r26``)
+     - GDS after two ECO rounds, whole sign-off run; every project check passed; clk 2.678 ns (2.690 ns with fill), skew 0.584 ns; recovered cell area -6.5%, sustained cell power -6.2% against r25
+     - +0.243 (sign-off), +0.053 with fill as ground
+     - 0
+     - -0.017 (sign-off, ``shift``, one ``scan_in`` path), +0.022 with fill
+     - 0
+     - pass (sign-off, with the extra rules); SIGNOFF FAIL on that hold path
+     - 1,109,907 recovered (60.0% of the core with spares)
