@@ -19,6 +19,10 @@ with its fill and the ECO's few cells, and its outline, pins, supplies, clock
 tree, IR drop and scan chains read as r23's, so the r23 tables stand for it.
 Each topic has one table, so that a later run replaces a table as a whole.
 
+The sections on decoupling and spare cells describe r26, the first layout
+with decap cells kept and spare cells, which is not released: its sign-off
+missed one ``shift`` hold path by 0.017 ns. Release 1.3 has neither.
+
 Outline and abstract
 --------------------
 
@@ -149,6 +153,32 @@ TopMetal2 shapes, takes as wide whatever survives shrinking and regrowing by
 wide part over a run longer than 50 um. On r23's GDS it finds no TopMetal2
 shape at all, so the rule binds only the chip's straps. The chip can run the
 same check on its own GDS with ``make check-tm2-spacing FINAL_GDS=...``.
+
+Decoupling
+~~~~~~~~~~
+
+The block carries its own decoupling as decap cells (``sg13g2_decap_8`` and
+``sg13g2_decap_4``), placed before detailed routing and kept through the ECO.
+The base flow places them where the static drop of ``VDD`` is highest, until
+the thin-oxide capacitance of the kit's netlist adds up to 370 pF (about
+36 fF for a ``decap_8`` and 18 fF for a ``decap_4``).
+
+.. list-table:: Decap cells, r26
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Capacitance
+   * - ``sg13g2_decap_8``
+     - 9,206
+     - 331.4 pF
+   * - ``sg13g2_decap_4``
+     - 2,143
+     - 38.6 pF
+
+The chip's own decoupling, on its grid and in the package, comes on top of
+these. Releases 1.0 to 1.3 had no decap cells, because the ECO removed them
+with the plain fill cells.
 
 Clocks
 ------
@@ -304,6 +334,67 @@ before the first sweep.
 r19 and r23 were timed with the present constraints: ``scan_en`` held at 0 in ``func``
 and timed as an input with its 10 ns budget in ``shift``, so the shift paths
 and the capture after ``scan_en`` falls are both timed at 40 ns.
+
+Spare cells
+-----------
+
+The block holds 540 spare cells for metal-only fixes, 1% of its 53,625 logic
+cells, in the kinds that the logic uses most: 36 groups of 15, one
+group in each tile of a 6 x 4 grid over the standard-cell area (tiles of
+404 x 399 um) and two in tiles whose logic is denser than the median tile's.
+Tiles that are mostly SRAM or channel get none. A group stands in two
+neighbouring rows, at the free sites nearest the centroid of the logic of its
+tile or half-tile.
+
+.. list-table:: Cells of one spare group
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+     - In the block
+   * - ``sg13g2_nand2_1``
+     - 3
+     - 108
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 72
+   * - ``sg13g2_inv_2``
+     - 2
+     - 72
+   * - ``sg13g2_xnor2_1``, ``sg13g2_xor2_1``
+     - 1 each
+     - 36 each
+   * - ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - 36 each
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 36
+   * - ``sg13g2_buf_2``
+     - 1
+     - 36
+   * - ``sg13g2_sdfrbpq_1`` (scan flop with reset)
+     - 1
+     - 36
+
+Spares are named ``spare_<group>_<kind>_<copy>`` and listed with their places
+in ``spare_cells.txt`` of the flow's results. Every input is tied low through
+a shared tie cell, and every output is open, so a spare flop is held in reset
+with its clock low. Spares are fixed in place and dont_touch (the flops are
+fixed only), and belong to no scan chain.
+
+A metal-only fix reaches a spare like this:
+
+* Disconnect the spare's inputs from their tie net and connect the new nets
+  to its inputs and output. The tie cell stays where it is.
+* Route the changed nets on Metal1 to Metal5. Every signal pin of the spares
+  and ties is on Metal1, so the change stays in Metal1 to Metal5 and Via1 to
+  Via4.
+* Every input of a used gate must be rewired, since all are tied low. A used
+  flop needs ``CLK`` from a nearby leaf net of the tree, and its ``RESET_B``
+  and ``SCE``.
+* Take out the metal fill on Metal1 to Metal5 and make it again around the
+  new wires, as the ECO stage does.
 
 Fill
 ----

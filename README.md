@@ -15,10 +15,26 @@ processing. Configuration is over AHB-Lite at 50 MHz.
 in `runs/r25_clean_run.rst`) gave SIGNOFF PASS with the filled layout, and
 every project check of that commit passed, `fill_timing` and `density`
 among them.** The figures below and `runs/signoff.csv` are r25's. `main`
-carries that flow from merge `607c167` on; later commits change records and
-documents only. Release 1.3 (tag `v1.3`, `doc/release.rst`) is r25's layout
+carried that flow from merge `607c167` until branch `r26` was merged; its
+flow now is that of `ff824a6`, which r27 runs and which is not yet signed
+off. `git checkout v1.3` rebuilds release 1.3. Release 1.3 (tag `v1.3`,
+`doc/release.rst`) is r25's layout
 with its hand-off views, and `signoff run --release` passed on it (29
 passed).
+
+r26 (`runs/r26_area_power.rst`), `make signoff` from an empty `build/` at
+`1a68252`, recovered area and power: shared tie cells, weak drive on early
+branches of the `clk` tree, power recovery, scan chains ordered along the
+tree with smaller hold cells, the base flow's decap cells kept, and 540 spare
+cells. It cut the recovered cell area (every standard cell but fill, decap, tap and
+spare) by 6.5% against r25, and the cells' sustained power from 34.36 to
+32.24 mW (-6.2%), with every project check passing.
+Its sign-off failed on one path, the `shift` hold of `scan_in[2]` into its
+chain's first flop (-0.017 ns at the fast corner), which the ECO had read at
++0.024 ns because it read the SDC before the SPEF. `ff824a6` fixes the order.
+r27 runs that commit from an empty `build/`; its ECO mended the path and its
+sign-off passed `slack`, but the run had not ended when this was written.
+Release 1.4 waits for it, so the figures below stay r25's.
 
 The block is filled. Metal1 to Metal5 and TopMetal1 are filled in the
 database after routing and after each ECO session, and Activ and GatPoly in
@@ -150,7 +166,15 @@ Flat timing across levels and a shared IR-drop budget do not apply, because
 the block is one level with no hardened partition.
 
 Open:
-- `signoff/pending` keeps two rows, each with a `tool:` reason.
+- Release 1.4, the recovered area and power. r26 reached the release's own
+  goals (recovered cell area -6.5%, sustained cell power -6.2%, idle and
+  half-rate ratios 7.27% and 54.09%, every project check passing) but
+  failed sign-off on one `shift` hold path by 0.017 ns. r27, with the ECO
+  fixed, is the candidate. Its tree is r26's: with fill extracted as ground,
+  `clk` insertion is 2.690 ns of the 2.7 ns allowed and skew 0.574 ns of
+  0.6 ns, where r25 left 62 and 67 ps. `make cell-report` gives the table
+  (`runs/r26_area_power.rst`).
+- `signoff/pending` keeps three rows, each with a `tool:` reason.
   - `fill_timing`: sign-off's extraction leaves the metal fill out, so
     sign-off times the block as if it had none. A probe on a small database
     read a net at 4.6064 fF with and without fill beside it, and at
@@ -160,6 +184,7 @@ Open:
     times it as sign-off does and holds it to every timing limit. Grounded
     fill bounds the effect from above. On r25 the fill took setup from
     +0.140 to +0.034 ns and moved `clk` insertion from 2.627 to 2.638 ns.
+    The probe, run again for r26 with signoff 1.6d, gave the same figures.
   - `antenna_strict`: sign-off's antenna check is OpenROAD's
     `check_antennas` on the final database, which takes the gate areas of
     the cell and SRAM views, and its DRC runs no antenna deck. The kit's own
@@ -172,7 +197,15 @@ Open:
     by layer, and stands in for that part. It passes on r19's, r23's and
     r25's layouts, and found five SRAM input gates over the ratio on r13's GDS
     (release 1.0), four on r16's and four gate polygons of a logic net on
-    r22's.
+    r22's. The sign-off command is still 1.6d, and its closing guide still
+    says that sign-off does not see these antennas.
+  - `density`: sign-off's density option (`[decks] density = true`) runs the
+    kit's density deck on the block's GDS and holds TopMetal2 to the chip's
+    global minimum of 25%, while the specification leaves TopMetal2 to the
+    chip, and it has no setting that leaves a layer out. On r25's GDS its
+    only marker was TM2.c. The option stays off, and the project's density
+    check (`make check-density`), which runs the same deck and judges every
+    layer but TopMetal2, stands in.
 - Sign-off's `antenna` check reads the final database, whose antenna rules
   the flow has scaled to 95% of the kit's, so it judged r25 at 95%. The
   project's `antenna_strict` check counts the kit's limits on the GDS.
@@ -199,18 +232,15 @@ Open:
   density deck passes every layer but TopMetal2 on the block alone
   (`make check-density`). Activ has the least margin (35.95% against 35%),
   since it can be filled only outside the cells.
-- Sign-off's own density rules (`[decks] density`) stay off: they hold the
-  block's extent to the whole chip's rules, TopMetal2's minimum among them,
-  and TopMetal2 belongs to the chip.
 - The fill's effect on timing is bounded with grounded fill; no extraction
   here treats it as floating. The hand-off SPEF and models are sign-off's,
   without the fill.
 - Refilling after an ECO session makes the fill of each layer afresh, so it
   moves fill beyond the changed nets (r25: 3% of the shapes after 8 nets).
-- The ECO stage removes the base flow's decap cells with the other fill
-  cells and puts back plain fill cells only (r23 and r25: 9,194
-  `sg13g2_decap_8` and 2,167 `sg13g2_decap_4`). Kept, they would add Activ,
-  which has the least density margin.
+- Releases 1.0 to 1.3 have no decap cells: the ECO stage removed the base
+  flow's decaps with the other fill cells (r23 and r25: 9,194
+  `sg13g2_decap_8` and 2,167 `sg13g2_decap_4`). From `ae1e654` the ECO
+  removes only the plain fill cells, and r26 kept all 370 pF.
 
 ## Tools
 
