@@ -311,6 +311,13 @@ What was not run or stays open
   the ``scan_in[2]`` path, and its sign-off passed ``slack`` (42 of 42).
   The rest of r27 had not finished when this record was written.
 * The views and their read-back were not run on r26.
+* ``shift`` setup fell from +14.12 to +10.25 ns on the ``scan_en`` paths:
+  the power recovery sized the scan-enable tree down (4,309 um2 less). The
+  test period is 40 ns.
+* The ECO and sign-off can still pick different reference registers for the
+  port budgets, since the ECO loads three corners and sign-off one. After
+  the fix, the ECO read this run's miss at -0.016 ns and sign-off at
+  -0.017 ns.
 * Hold cells added after the tree stage (global route and the ECO) are
   still ``sg13g2_dlygate4sd3_1`` of the stock repair.
 * The balance cells are mostly ``sg13g2_buf_2`` steps, the dearest delay per
