@@ -270,3 +270,12 @@ Overflow is from global routing, and area is the standard-cell area.
      - 0
      - pass (sign-off, with the extra rules); SIGNOFF FAIL on that hold path
      - 1,109,907 recovered (60.0% of the core with spares)
+   * - r27, ``make signoff`` from an empty ``build/``: r26's flow with the ECO's SPEF read before its SDC
+     - ``ff824a6`` (branch ``r26``, merged as ``438dded``)
+     - GDS after two ECO rounds (one hold cell on ``scan_in[2]``'s path), whole sign-off run; every project check passed; views passed their read-back; clk 2.678 ns (2.690 ns with fill), skew 0.584 ns
+     - +0.243 (sign-off), +0.053 with fill as ground
+     - 0
+     - +0.034 (sign-off), +0.056 with fill
+     - 0
+     - pass (sign-off, with the extra rules); SIGNOFF PASS
+     - 1,109,928 recovered (60.0% of the core with spares)

@@ -9,32 +9,27 @@ FFTs in place, and sends 1,024 log-magnitude bins (unsigned Q6.10) out two per
 cycle. Two sets of four two-port 512x32 SRAMs ping-pong between gridding and
 processing. Configuration is over AHB-Lite at 50 MHz.
 
-![Routed layout of run r25](runs/r25_routed.png)
+![Routed layout of run r27](runs/r27_routed.png)
 
-**`make signoff` from an empty `build/` at commit `51131b4` (run r25, record
-in `runs/r25_clean_run.rst`) gave SIGNOFF PASS with the filled layout, and
-every project check of that commit passed, `fill_timing` and `density`
-among them.** The figures below and `runs/signoff.csv` are r25's. `main`
-carried that flow from merge `607c167` until branch `r26` was merged; its
-flow now is that of `ff824a6`, which r27 runs and which is not yet signed
-off. `git checkout v1.3` rebuilds release 1.3. Release 1.3 (tag `v1.3`,
-`doc/release.rst`) is r25's layout
-with its hand-off views, and `signoff run --release` passed on it (29
-passed).
+**`make signoff` from an empty `build/` at commit `ff824a6` (run r27, record
+in `runs/r27_clean_run.rst`) gave SIGNOFF PASS with the filled layout, and
+every project check of that commit passed.** The figures below and
+`runs/signoff.csv` are r27's. `main` carries that flow from merge `438dded`
+on; later commits change records and documents only. r27's views passed
+their read-back. Its release run (`signoff run --release`) had not ended
+when this was written, so release 1.4 is not tagged yet; release 1.3 (tag
+`v1.3`, r25's layout at `51131b4`) is the released one.
 
-r26 (`runs/r26_area_power.rst`), `make signoff` from an empty `build/` at
-`1a68252`, recovered area and power: shared tie cells, weak drive on early
-branches of the `clk` tree, power recovery, scan chains ordered along the
-tree with smaller hold cells, the base flow's decap cells kept, and 540 spare
-cells. It cut the recovered cell area (every standard cell but fill, decap, tap and
-spare) by 6.5% against r25, and the cells' sustained power from 34.36 to
-32.24 mW (-6.2%), with every project check passing.
-Its sign-off failed on one path, the `shift` hold of `scan_in[2]` into its
-chain's first flop (-0.017 ns at the fast corner), which the ECO had read at
-+0.024 ns because it read the SDC before the SPEF. `ff824a6` fixes the order.
-r27 runs that commit from an empty `build/`; its ECO mended the path and its
-sign-off passed `slack`, but the run had not ended when this was written.
-Release 1.4 waits for it, so the figures below stay r25's.
+r27 holds the function of release 1.3 in 6.5% less standard-cell area (fill,
+decap, tap and spares aside) and 6.2% less sustained cell power (34.36 to
+32.24 mW, typical, the bench's sustained run), with 370 pF of decap kept and
+540 spare cells for metal-only fixes. Nearby tied pins share one tie cell,
+the early branches of the `clk` tree are driven by smaller buffers, cells on
+paths with slack to spare are sized down, and the scan chains are ordered
+along the tree so that fewer and smaller hold cells are needed. `make
+cell-report` gives cells and area by kind and power by group. r26
+(`runs/r26_area_power.rst`), the same flow before the ECO read its SPEF
+ahead of its SDC, failed sign-off on one `shift` hold path.
 
 The block is filled. Metal1 to Metal5 and TopMetal1 are filled in the
 database after routing and after each ECO session, and Activ and GatPoly in
@@ -61,32 +56,35 @@ checks.
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`),
-on the RTL of commit `fe94236`, which has not changed since. r25 is the run
-of commit `51131b4`. Sign-off times the layout without its fill; the figures
+on the RTL of commit `fe94236`, which has not changed since. r27 is the run
+of commit `ff824a6`. Sign-off times the layout without its fill; the figures
 marked "with fill" are the project's `fill_timing` check, which extracts the
 fill as ground.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` | 8.0 ns, setup at 1.08 V 125 C with 5% OCV | met at sign-off, +0.140 ns worst (`func`, slow); +0.034 ns with fill | r25 |
-| Fabric clock `hclk` | 20.0 ns | met at sign-off and with fill | r25 |
-| Scan shift and capture | 40 ns | met at sign-off (`shift`, slow: +14.12 ns; +12.98 ns with fill) | r25 |
-| Hold | fast corner, 50 ps uncertainty | met at sign-off, +0.035 ns (`func`) and +0.016 ns (`shift`); +0.052 ns with fill | r25 |
-| Ports | budgets of the Interface note | met at sign-off in both modes | r25 |
-| Clock insertion | at most 2.7 ns | 2.627 ns (`clk`), 0.726 ns (`hclk`), sign-off parasitics, slow; 2.638 ns with fill | r25 |
-| Clock skew | within 0.6 ns | 0.541 ns (`clk`), 0.187 ns (`hclk`); 0.533 ns with fill | r25 |
-| Clock-pin slew | 150 ps at typical | met at sign-off, worst 126.6 ps; 131.9 ps with fill | r25 |
-| Slew, capacitance, fanout | Liberty's and the SDC's | met at sign-off; worst 286.4 fF of 300 fF; 2.3 fF of slack with fill | r25 |
-| Density | the kit's rules on the block alone, TopMetal2 left to the chip | met on every filled layer; lowest Activ 35.95% (minimum 35%), Metal2 37.38%, lowest window 30.51% (Metal2) | r25 |
-| Outline | 1.5:1 at 54% starting utilization | die 2,466.00 x 1,644.00 um, 54.0%; 61.8% after routing | r02, r25 |
-| Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | held by `make floorplan-check`; nothing on TopMetal2 (TM2.bR check) | r02, r25 |
-| Static IR drop | within 3% per rail | 0.071% on `VDD` (0.855 mV), 0.078% on `VSS` (0.932 mV), static, fed at the block's 34 TopMetal1 pin shapes of each rail | r25 |
-| Idle power | at most 15% of sustained | 7.37% (standard cells, routed, sign-off parasitics) | r25 |
-| Half-rate power | at most 65% of sustained | 54.11% | r25 |
-| Sustained power | (reported) | 34.36 mW standard cells and 16.92 mW SRAM (estimate, typical model); sign-off's figure 50.50 mW | r25 |
-| Gated flops | at least 90% | 99.38% | r25 |
-| Latency | at most 8,000 cycles | 7,764 cycles (`bench_latency_cycles`) | r02, r25 |
-| Processing | at most 10,000 cycles | 7,761 cycles (`bench_process_cycles`) | r02, r25 |
+| Core clock `clk` | 8.0 ns, setup at 1.08 V 125 C with 5% OCV | met at sign-off, +0.243 ns worst (`func`, slow); +0.053 ns with fill | r27 |
+| Fabric clock `hclk` | 20.0 ns | met at sign-off and with fill | r27 |
+| Scan shift and capture | 40 ns | met at sign-off (`shift`, slow: +10.25 ns; +8.78 ns with fill) | r27 |
+| Hold | fast corner, 50 ps uncertainty | met at sign-off, +0.034 ns (`func` and `shift`); +0.056 ns with fill | r27 |
+| Ports | budgets of the Interface note | met at sign-off in both modes | r27 |
+| Clock insertion | at most 2.7 ns | 2.678 ns (`clk`), 0.734 ns (`hclk`), sign-off parasitics, slow; 2.690 ns with fill | r27 |
+| Clock skew | within 0.6 ns | 0.584 ns (`clk`), 0.184 ns (`hclk`); 0.574 ns with fill | r27 |
+| Clock-pin slew | 150 ps at typical | met at sign-off, worst 104.8 ps; 106.0 ps with fill | r27 |
+| Slew, capacitance, fanout | Liberty's and the SDC's | met at sign-off; worst capacitance 43.6 of 64 fF at an SRAM pin, every cell under 68% of its limit; 12.3 fF of slack with fill | r27 |
+| Density | the kit's rules on the block alone, TopMetal2 left to the chip | met on every filled layer; lowest Activ 35.98% (minimum 35%), Metal2 37.79%, lowest window 30.91% (Metal2) | r27 |
+| Outline | 1.5:1 at 54% starting utilization | die 2,466.00 x 1,644.00 um, 54.0%; 60.0% after routing | r02, r27 |
+| Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | held by `make floorplan-check`; nothing on TopMetal2 (TM2.bR check) | r02, r27 |
+| Static IR drop | within 3% per rail | 0.062% on `VDD` (0.748 mV), 0.084% on `VSS` (1.011 mV), static, fed at the block's 34 TopMetal1 pin shapes of each rail | r27 |
+| Idle power | at most 15% of sustained | 7.27% (standard cells, routed, sign-off parasitics) | r27 |
+| Half-rate power | at most 65% of sustained | 54.09% | r27 |
+| Sustained power | (reported) | 32.24 mW standard cells (r25: 34.36 mW) and 16.92 mW SRAM (estimate, typical model); sign-off's figure 48.42 mW | r27 |
+| Cell area | (reported; release 1.4 goal: 5% under r25) | 1,109,928 um2 of standard cells but fill, decap and spares, 6.5% under r25 | r27 |
+| Decoupling | (reported) | 9,206 `sg13g2_decap_8` and 2,143 `sg13g2_decap_4`, 370 pF | r27 |
+| Spare cells | (reported) | 540 in 36 groups, 1% of the logic | r27 |
+| Gated flops | at least 90% | 99.38% | r27 |
+| Latency | at most 8,000 cycles | 7,764 cycles (`bench_latency_cycles`) | r02, r27 |
+| Processing | at most 10,000 cycles | 7,761 cycles (`bench_process_cycles`) | r02, r27 |
 | Cells | at most 64,000 planned | 60,553 logic cells (flat, `LANES` = 1) | r02 |
 
 ## What is closed and what is open
@@ -166,14 +164,13 @@ Flat timing across levels and a shared IR-drop budget do not apply, because
 the block is one level with no hardened partition.
 
 Open:
-- Release 1.4, the recovered area and power. r26 reached the release's own
-  goals (recovered cell area -6.5%, sustained cell power -6.2%, idle and
-  half-rate ratios 7.27% and 54.09%, every project check passing) but
-  failed sign-off on one `shift` hold path by 0.017 ns. r27, with the ECO
-  fixed, is the candidate. Its tree is r26's: with fill extracted as ground,
-  `clk` insertion is 2.690 ns of the 2.7 ns allowed and skew 0.574 ns of
-  0.6 ns, where r25 left 62 and 67 ps. `make cell-report` gives the table
-  (`runs/r26_area_power.rst`).
+- Release 1.4, the recovered area and power. r27 is signed off with the
+  release's own goals reached (recovered cell area -6.5%, sustained cell
+  power -6.2%, idle and half-rate ratios 7.27% and 54.09%). Its tree leaves
+  little margin: with fill extracted as ground, `clk` insertion is 2.690 ns
+  of the 2.7 ns allowed and skew 0.574 ns of 0.6 ns, where r25 left 62 and
+  67 ps. r26, the same flow before the ECO's fix, failed one `shift` hold
+  path by 0.017 ns.
 - `signoff/pending` keeps three rows, each with a `tool:` reason.
   - `fill_timing`: sign-off's extraction leaves the metal fill out, so
     sign-off times the block as if it had none. A probe on a small database
