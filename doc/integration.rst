@@ -8,7 +8,7 @@ registers and ordering rules are in the Interface note, and the derivations
 behind the budgets are in the specification.
 
 Measured figures below come from the runs that each table's title names: r08
-(after two ECO rounds), r12 (after three ECO rounds), r19, r23 and r25. r12's and
+(after two ECO rounds), r12 (after three ECO rounds), r19, r23, r25 and r27. r12's and
 r19's layouts have the same outline, pins and supply pin shapes as r08's. r23's
 has the same outline, supply pin shapes and pin positions along each edge, but
 its signal pins lie inside the outline. Release 1.0 is r13's layout, which a
@@ -17,11 +17,9 @@ so the r12 figures are release 1.0's. r19 is the layout of release 1.1, and r23
 that of release 1.2. r25, the layout of release 1.3, is r23's routed layout
 with its fill and the ECO's few cells, and its outline, pins, supplies, clock
 tree, IR drop and scan chains read as r23's, so the r23 tables stand for it.
+r27, the layout of release 1.4, has r23's outline, pins and supply pin
+shapes, and a new clock tree, scan order, decap cells and spare cells.
 Each topic has one table, so that a later run replaces a table as a whole.
-
-The sections on decoupling and spare cells describe r26, the first layout
-with decap cells kept and spare cells, which is not released: its sign-off
-missed one ``shift`` hold path by 0.017 ns. Release 1.3 has neither.
 
 Outline and abstract
 --------------------
@@ -118,7 +116,7 @@ supply is connected to ``VDD`` inside the block. Both rails leave the block as
 vertical TopMetal1 straps over the full height, and nothing of the block is on
 TopMetal2.
 
-.. list-table:: Supply pins and static IR drop, r23
+.. list-table:: Supply pins and static IR drop, r27
    :header-rows: 1
 
    * - Rail
@@ -127,22 +125,22 @@ TopMetal2.
    * - ``VDD``
      - 34 shapes, 5 um wide, y 6.18 to 1,634.34. 32 straps from x 40.93 at a
        pitch of 75.6 um, and the ring's sides at x 3.66 and 2,457.10
-     - 0.855 mV, 0.07%
+     - 0.748 mV, 0.06%
    * - ``VSS``
      - 34 shapes, 5 um wide. 32 straps from x 30.93 at a pitch of 75.6 um
        (y 6.18 to 1,634.34), and the ring's sides at x 10.66 and 2,450.10
        (y 13.18 to 1,627.34)
-     - 0.935 mV, 0.08%
+     - 1.011 mV, 0.08%
 
-The drop is static, at 1.20 V, with the 50.5 mW of r23's sign-off power (at
+The drop is static, at 1.20 V, with the 48.4 mW of r27's sign-off power (at
 typical, SRAMs included), and with ideal supplies at every one of the 34 pin
 shapes of each rail. The chip must therefore connect every shape of both rails.
 A horizontal TopMetal2 strap crosses all of them, so each strap of the chip's
 grid over the block should drop a TopVia2 at every crossing of its rail.
 
 The specification allows 3% of static drop on each rail, and the chip's drop to
-the pins adds to the block's. With r23's figures the chip may use up to 2.93%
-on ``VDD`` and 2.92% on ``VSS`` between its supply and the block's pins.
+the With r27's figures the chip may use up to 2.93% on
+``VDD`` and 2.91% on ``VSS`` between its supply and the block's pins.
 
 TopMetal2 belongs to the chip. Its straps and rings over the block must keep
 the kit's TM2.bR spacing: 5 um between TopMetal2 lines where one of them is
@@ -163,7 +161,7 @@ The base flow places them where the static drop of ``VDD`` is highest, until
 the thin-oxide capacitance of the kit's netlist adds up to 370 pF (about
 36 fF for a ``decap_8`` and 18 fF for a ``decap_4``).
 
-.. list-table:: Decap cells, r26
+.. list-table:: Decap cells, r27
    :header-rows: 1
 
    * - Cell
@@ -188,7 +186,7 @@ Clocks
 needs no timing between them at the block's pins. In a test both pins take the
 40 ns test clock.
 
-.. list-table:: Clock insertion delay and skew, r23
+.. list-table:: Clock insertion delay and skew, r27
    :header-rows: 1
 
    * - Clock
@@ -201,26 +199,28 @@ needs no timing between them at the block's pins. In a test both pins take the
    * - ``clk``
      - 8.0 ns, 40 ns
      - 6,675
-     - 2.627 ns
-     - 0.541 ns
-     - 1.161 ns
-     - 0.267 ns
+     - 2.678 ns
+     - 0.584 ns
+     - 1.179 ns
+     - 0.244 ns
    * - ``hclk``
      - 20.0 ns, 40 ns
      - 102
-     - 0.726 ns
-     - 0.187 ns
-     - 0.323 ns
+     - 0.734 ns
+     - 0.184 ns
+     - 0.326 ns
      - 0.085 ns
 
-The project's clock-tree check takes these on r23's layout with r23's sign-off
+The project's clock-tree check takes these on r27's layout with r27's sign-off
 parasitics. Insertion delay is the latest arrival at any register or SRAM clock
 pin, with the 5% late derate, and skew is the spread between the latest and
 earliest of those arrivals. The figures are the same in both modes. The
 specification allows 2.7 ns of insertion delay and 0.6 ns of skew, and both
 clocks are within them. Release 1.0 (r12's and r13's layout) had 2.852 ns of
 ``clk`` insertion delay and 0.501 ns of skew, release 1.1 (r19) 2.572 ns and
-0.468 ns. For balancing the eight engines,
+0.468 ns, and releases 1.2 and 1.3 (r23, r25) 2.627 ns and 0.541 ns. Release
+1.4 drives the early branches of the tree with smaller buffers, which saves
+power and leaves 22 ps of the insertion limit and 16 ps of the skew limit. For balancing the eight engines,
 the chip can take the ``clk`` pin of each as a sink with the insertion delay
 above, since all eight are the same layout.
 
@@ -272,7 +272,7 @@ Test
 The block has full scan in eight chains, with no lock-up latches. Every flop is
 on a chain.
 
-.. list-table:: Scan chains, r12, r19 and r23
+.. list-table:: Scan chains, r12, r19, r23 and r27
    :header-rows: 1
 
    * - Chain
@@ -313,7 +313,9 @@ on a chain.
      - 102
 
 The chains hold 6,761 flops in all, and the project's scan shift simulation
-passed through every chain on r12's, r19's and r23's netlists. A load of the longest chain takes
+passed through every chain on r12's, r19's, r23's and r27's netlists. From
+release 1.4 on, the flops of each chain are ordered along the clock tree,
+with the same ports and lengths. A load of the longest chain takes
 952 edges, or 38.1 us at 40 ns.
 
 A test holds ``test_mode`` at 1 and both clocks at the 40 ns test clock. It
@@ -425,7 +427,7 @@ the block below TopMetal2.
 The GDS merge puts the metal fill in a cell of its own, which the flow
 flattens into ``redwing_nufft``. Fill is on datatype 22 of each layer.
 
-.. list-table:: Density of the filled block against the kit's rules, r25 GDS
+.. list-table:: Density of the filled block against the kit's rules, r27 GDS
    :header-rows: 1
 
    * - Layer
@@ -437,51 +439,51 @@ flattens into ``redwing_nufft``. Fill is on datatype 22 of each layer.
    * - Activ
      - 35% to 55%
      - 25% to 65%
-     - 35.95%
-     - 31.98%
-     - 38.68%
+     - 35.98%
+     - 33.52%
+     - 38.16%
    * - GatPoly
      - at least 15%
      -
-     - 18.35%
-     - 17.45%
-     - 19.91%
+     - 18.87%
+     - 17.37%
+     - 21.47%
    * - Metal1
      - 35% to 60%
      - 25% to 75%
-     - 41.69%
-     - 39.77%
-     - 45.64%
+     - 41.72%
+     - 39.95%
+     - 45.20%
    * - Metal2
      - 35% to 60%
      - 25% to 75%
-     - 37.38%
-     - 30.51%
-     - 43.03%
+     - 37.79%
+     - 30.91%
+     - 43.45%
    * - Metal3
      - 35% to 60%
      - 25% to 75%
-     - 39.67%
-     - 33.45%
-     - 44.56%
+     - 39.90%
+     - 33.65%
+     - 44.79%
    * - Metal4
      - 35% to 60%
      - 25% to 75%
-     - 38.63%
-     - 30.61%
-     - 43.97%
+     - 38.95%
+     - 31.10%
+     - 44.74%
    * - Metal5
      - 35% to 60%
      - 25% to 75%
-     - 47.70%
-     - 41.79%
-     - 52.38%
+     - 48.16%
+     - 42.79%
+     - 53.12%
    * - TopMetal1
      - 25% to 70%
      -
-     - 46.49%
-     - 41.94%
-     - 49.26%
+     - 46.06%
+     - 41.33%
+     - 49.28%
    * - TopMetal2
      - 25% to 70%
      -
@@ -527,38 +529,38 @@ with its fill moved to ``VSS``, through the same sign-off command, and times
 it as sign-off does. Grounded fill couples more than floating fill, so these
 figures bound the fill's effect from above.
 
-.. list-table:: Timing of r25 without fill (sign-off's extraction) and with its fill extracted as ground
+.. list-table:: Timing of r27 without fill (sign-off's extraction) and with its fill extracted as ground
    :header-rows: 1
 
    * - Figure
      - Without fill
      - With fill
    * - Setup, ``func``, slow
-     - +0.140 ns
-     - +0.034 ns
+     - +0.243 ns
+     - +0.053 ns
    * - Setup, ``shift``, slow
-     - +14.12 ns
-     - +12.98 ns
+     - +10.25 ns
+     - +8.78 ns
    * - Hold, ``func``, fast
-     - +0.035 ns
-     - +0.052 ns
+     - +0.034 ns
+     - +0.056 ns
    * - Hold, ``shift``, fast
-     - +0.016 ns
-     - +0.052 ns
+     - +0.034 ns
+     - +0.056 ns
    * - ``clk`` insertion and skew, slow
-     - 2.627 ns, 0.541 ns
-     - 2.638 ns, 0.533 ns
+     - 2.678 ns, 0.584 ns
+     - 2.690 ns, 0.574 ns
    * - ``hclk`` insertion and skew, slow
-     - 0.726 ns, 0.187 ns
-     - 0.727 ns, 0.188 ns
+     - 0.734 ns, 0.184 ns
+     - 0.735 ns, 0.185 ns
    * - Worst clock-pin slew, typical
-     - 126.6 ps
-     - 131.9 ps
+     - 104.8 ps
+     - 106.0 ps
    * - Worst capacitance slack, slow
-     - 13.6 fF
-     - 2.3 fF
+     - 20.4 fF
+     - 9.1 fF (``shift``)
 
-Fill takes up to 0.106 ns from the worst ``func`` setup path and adds to
+Fill takes up to 0.190 ns from the worst ``func`` setup path and adds to
 every hold margin. The SPEF and the Liberty models are sign-off's, without the
 fill, so chip timing that uses them should allow for these differences.
 
@@ -646,11 +648,12 @@ cell delays and take the chip's own derate (``set_timing_derate -early 0.95
 
 The read-back fails when a model reads more slack than sign-off's timing of
 the final netlist with its SPEF by over 1% of the clock period, on any port
-check at either corner. On r25's layout the largest such difference is
-0.012 ns (0.15%) at the slow corner and 0.005 ns (0.07%) at the fast one.
+check at either corner. On r27's layout the largest such difference is
+0.031 ns (0.15% of ``hclk``'s period) at the slow corner and 0.005 ns (0.07%)
+at the fast one.
 ``make views-readback-model-bad`` writes the slow model without the derate
-and fails, on r23's layout with 32 port checks of ``bin_ready`` and
-``smp_*`` over 1% (worst 2.10%, ``bin_ready`` setup). In releases 1.0 to 1.2
+and fails, on r27's layout with 32 port checks over 1% (worst 2.20%,
+``bin_ready`` setup). In releases 1.0 to 1.2
 the models were written without the derate and read up to 0.30 ns (3.7% of
 the period) too much slack on those ports. No margin is needed for them now.
 
@@ -666,7 +669,7 @@ Estimates
 These figures are estimates:
 
 * SRAM power, which rests on the macro's typical Liberty model only and has no
-  leakage figure. It is included in the 50.5 mW above.
+  leakage figure. It is included in the 48.4 mW above.
 * Static IR drop inside the SRAMs, since the macros enter the analysis through
   their abstract view and the drop reaches only their power pins.
 * Fast-corner timing of the SRAM paths, which rests on the -55 C model.

@@ -1,21 +1,41 @@
-Release 1.3
+Release 1.4
 ===========
 
-Release 1.3 is the ``redwing_nufft`` hard macro for IHP SG13G2 with one
+Release 1.4 is the ``redwing_nufft`` hard macro for IHP SG13G2 with one
 dispersion lane (``LANES`` = 1), as the chip team receives it. It is tag
-``v1.3``, whose layout r25 built with one ``make signoff`` from an empty
-``build/`` at commit ``51131b4``; ``main`` carries that flow from merge
-``607c167``, and later commits up to the tag change only records and
+``v1.4``, whose layout r27 built with one ``make signoff`` from an empty
+``build/`` at commit ``ff824a6``; ``main`` carries that flow from merge
+``438dded``, and later commits up to the tag change only records and
 documents. Its RTL is the one that the specification declares frozen, and
 everything after the RTL is rebuilt by ``make`` from the checkout and the
 installed tools.
 
-Release 1.3 is signed off. Sign-off gave SIGNOFF PASS with the filled
+Release 1.4 is signed off. Sign-off gave SIGNOFF PASS with the filled
 layout, ``signoff run --release`` on the same layout gave SIGNOFF PASS, and
 every project check passed.
 
-Changes from release 1.2
+Changes from release 1.3
 ------------------------
+
+* The same function in less area and power. The standard cells other than
+  fill, decap and spares take 6.5% less area than in release 1.3, and
+  draw 6.2% less power in the bench's sustained run at typical
+  (34.36 to 32.24 mW). Nearby tied pins share one tie
+  cell, the early branches of the ``clk`` tree are driven by smaller
+  buffers, cells on paths with slack to spare are sized down, and the scan
+  chains are ordered along the tree so that fewer hold cells are needed.
+* The block keeps its decap cells, 370 pF in all. Releases 1.0 to 1.3 had
+  none.
+* 540 spare cells stand on a grid over the standard-cell area for
+  metal-only fixes. The integration notes list them and say how a fix
+  reaches them.
+* The ``clk`` tree has less margin: 2.678 ns of insertion delay and
+  0.584 ns of skew at the slow corner (2.690 ns and
+  0.574 ns with the fill extracted as ground), against 2.627 ns and
+  0.541 ns in release 1.3.
+
+Changes from release 1.2 to 1.3
+-------------------------------
 
 * The block is filled. Metal1 to Metal5 and TopMetal1 carry fill in the
   database and the GDS, and Activ and GatPoly in the GDS, so that each layer
@@ -101,19 +121,22 @@ Contents
 Sign-off verdict
 ----------------
 
-r25 gave SIGNOFF PASS (28 passed, DRC with the kit's extra rules among them),
-and ``signoff run --release`` on the same layout gave SIGNOFF PASS (29 passed). Every
-project check passed: floorplan with the fill's keep-outs, gated share, power
-ratio, clock tree, TopMetal2 spacing, the four-state reset simulation, the
-scan shift simulation, ``antenna_strict``, ``fill_timing`` and ``density``.
-The hand-off views passed their read-back. The README's table holds the
-figures, and ``runs/r25_clean_run.rst`` is the record.
+r27 gave SIGNOFF PASS (28 passed, DRC with the kit's extra rules
+among them), and ``signoff run --release`` on the same layout gave SIGNOFF
+PASS (29 passed). Every project check passed: floorplan with the
+fill's keep-outs, gated share, power ratio, clock tree, TopMetal2 spacing,
+the four-state reset simulation, the scan shift simulation, ``antenna_strict``,
+``fill_timing`` and ``density``. The hand-off views passed their read-back.
+The README's table holds the figures, and ``runs/r27_clean_run.rst`` is the
+record.
 
-``signoff/pending`` keeps two rows with a ``tool:`` reason. Sign-off's
+``signoff/pending`` keeps three rows with a ``tool:`` reason. Sign-off's
 extraction leaves the fill out, and the project's ``fill_timing`` check times
 the filled layout in its place. Sign-off's antenna check can't see the gates
-that the project's ``antenna_strict`` check covers. Both project checks
-passed on this layout.
+that the project's ``antenna_strict`` check covers. Sign-off's density option
+holds TopMetal2 to the chip's minimum, and the project's ``density`` check
+judges every other layer in its place. The three project checks passed on
+this layout.
 
 Known limitations
 -----------------
@@ -125,19 +148,21 @@ Known limitations
   clock, so the test does not screen for delay faults at 125 MHz.
 * SRAM power is an estimate. It rests on the macro's typical Liberty model
   only, which has no leakage figure, and it is part of the block's sign-off
-  power (50.5 mW at typical in r25).
+  power (48.4 mW at typical in r27).
 * Fast-corner timing of the SRAM paths rests on the macro's fast model at
   -55 C, since IHP gives none at -40 C.
-* Hold margin is +0.016 ns in ``shift`` and +0.035 ns in ``func`` at the
-  fast corner in sign-off's timing, which has no fill. With the fill
-  extracted as ground both are +0.052 ns, and ``func`` setup falls from
-  +0.140 to +0.034 ns.
+* Hold margin is +0.034 ns in ``shift`` and +0.034 ns in ``func`` at
+  the fast corner in sign-off's timing, which has no fill. With the fill
+  extracted as ground they are +0.056 ns and +0.056 ns,
+  and ``func`` setup falls from +0.243 to +0.053 ns.
+* The ``clk`` tree is within 10 ps of its insertion limit and
+  26 ps of its skew limit with the fill extracted as ground.
 * The hand-off SPEF and Liberty models are sign-off's, without the fill.
 * Three mutants survive the bench. None of them changes anything that an input
-  can reach with ``LANES`` = 1. The table lists them as r19, r23 and r25
+  can reach with ``LANES`` = 1. The table lists them as r19, r23, r25 and r27
   reported them (mutants 30, 94 and 101 of the draw).
 
-.. list-table:: Surviving mutants, r19, r23 and r25
+.. list-table:: Surviving mutants, r19, r23, r25 and r27
    :header-rows: 1
 
    * - Mutant
@@ -158,7 +183,8 @@ What was not run
 
 * Sign-off's own density rules. They hold the block's extent to the whole
   chip's rules, TopMetal2's minimum among them, and TopMetal2 is left to the
-  chip. The kit's density deck ran on the block alone in ``make checks``.
+  chip. Run on release 1.3's GDS, their only marker was TM2.c. The kit's
+  density deck ran on the block alone in ``make checks``.
 * Timing with floating fill. The fill's effect was measured with the fill
   extracted as ground, which bounds it from above.
 * Silicon. No part of the block has been made or measured.

@@ -232,7 +232,7 @@ added the rest with the stock cell.
      - 286.4 of 300 fF (a cell)
      - 2.3 fF of slack
      - 43.6 of 64 fF (an SRAM pin; every cell under 68% of its limit)
-     - 12.3 fF of slack
+     - 9.1 fF of slack (``shift``; 12.3 fF in ``func``)
    * - Static IR drop, worst rail
      - 0.078% (0.932 mV)
      -

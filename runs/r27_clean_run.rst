@@ -38,9 +38,14 @@ Sign-off
     SIGNOFF PASS redwing_nufft: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 DRC ran the kit's deck with its extra rules (``Number of DRC errors for
-maximum rule set: 0``). ``signoff run --release`` on the same layout started
-after this run had recorded its figures, and was still running when this
-record was first written.
+maximum rule set: 0``). ``signoff run --release`` on the same layout, after
+this run had recorded its figures, passed too (the kit's extra rules are left
+out of a release of over 10,000 cells)::
+
+    PASS  drc          3 of 3 items passed, 698 s
+    PASS  lvs          10 of 10 items passed, 989 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS redwing_nufft: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 Against r25
 -----------
@@ -144,7 +149,7 @@ one by the ECO's one hold cell. Hold cells by the mode they serve
      - 286.4 of 300 fF (a cell)
      - 2.3 fF of slack
      - 43.6 of 64 fF (an SRAM pin; every cell under 68% of its limit)
-     - 12.3 fF of slack
+     - 9.1 fF of slack (``shift``; 12.3 fF in ``func``)
    * - Static IR drop, ``VDD`` / ``VSS``
      - 0.071% / 0.078%
      -
@@ -236,6 +241,10 @@ What was not run or stays open
   stage).
 * The ECO loads three corners and sign-off one, so they can still pick
   different reference registers for the port budgets.
+* The ``fill_timing`` check judges capacitance and slew slack at the slow
+  corner in ``func`` only. Its logs hold ``shift`` too: with fill, 9.1 fF of
+  capacitance slack there (12.3 fF in ``func``). Both are positive, so the
+  verdict stands, but the check would not have caught a ``shift`` miss.
 * The fill figures rest on fill extracted as ground, which bounds its effect
   from above.
 * The bad inputs of ``fill_timing`` and ``density`` ran on r24's and r23's

@@ -15,10 +15,11 @@ processing. Configuration is over AHB-Lite at 50 MHz.
 in `runs/r27_clean_run.rst`) gave SIGNOFF PASS with the filled layout, and
 every project check of that commit passed.** The figures below and
 `runs/signoff.csv` are r27's. `main` carries that flow from merge `438dded`
-on; later commits change records and documents only. r27's views passed
-their read-back. Its release run (`signoff run --release`) had not ended
-when this was written, so release 1.4 is not tagged yet; release 1.3 (tag
-`v1.3`, r25's layout at `51131b4`) is the released one.
+on; later commits change records and documents only. Release 1.4 (tag
+`v1.4`, `doc/release.rst`) is r27's layout with its hand-off views, which
+passed their read-back, and `signoff run --release` passed on it (29
+passed). Release 1.3 (tag `v1.3`) is r25's layout at `51131b4`, the first
+filled one.
 
 r27 holds the function of release 1.3 in 6.5% less standard-cell area (fill,
 decap, tap and spares aside) and 6.2% less sustained cell power (34.36 to
@@ -71,7 +72,7 @@ fill as ground.
 | Clock insertion | at most 2.7 ns | 2.678 ns (`clk`), 0.734 ns (`hclk`), sign-off parasitics, slow; 2.690 ns with fill | r27 |
 | Clock skew | within 0.6 ns | 0.584 ns (`clk`), 0.184 ns (`hclk`); 0.574 ns with fill | r27 |
 | Clock-pin slew | 150 ps at typical | met at sign-off, worst 104.8 ps; 106.0 ps with fill | r27 |
-| Slew, capacitance, fanout | Liberty's and the SDC's | met at sign-off; worst capacitance 43.6 of 64 fF at an SRAM pin, every cell under 68% of its limit; 12.3 fF of slack with fill | r27 |
+| Slew, capacitance, fanout | Liberty's and the SDC's | met at sign-off; worst capacitance 43.6 of 64 fF at an SRAM pin, every cell under 68% of its limit; 9.1 fF of slack with fill (`shift`) | r27 |
 | Density | the kit's rules on the block alone, TopMetal2 left to the chip | met on every filled layer; lowest Activ 35.98% (minimum 35%), Metal2 37.79%, lowest window 30.91% (Metal2) | r27 |
 | Outline | 1.5:1 at 54% starting utilization | die 2,466.00 x 1,644.00 um, 54.0%; 60.0% after routing | r02, r27 |
 | Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | held by `make floorplan-check`; nothing on TopMetal2 (TM2.bR check) | r02, r27 |
@@ -105,28 +106,34 @@ Closed:
 - The floorplan, power grid, scan chains, test-enable trees, the designed
   clock tree, routing, the ECO stage, GDS and the hand-off views with their
   read-back (`make views`, `make views-readback`).
-- Release 1.3 (tag `v1.3`), r25's filled layout from `make signoff` at
-  `51131b4`: `signoff run --release` passed on it (29 passed), every project
-  check passed, and its views passed their read-back. Release 1.2 (tag
-  `v1.2`) is r23's layout,
-  signed off without fill; release 1.1 at `v1.1` is r19's layout; release
+- Release 1.4 (tag `v1.4`), r27's layout from `make signoff` at `ff824a6`:
+  `signoff run --release` passed on it (29 passed), every project check
+  passed, and its views passed their read-back. It recovers 6.5% of the
+  standard-cell area and 6.2% of the sustained cell power of release 1.3,
+  keeps 370 pF of decap and holds 540 spare cells. Release 1.3 (tag `v1.3`)
+  is r25's filled layout at `51131b4`. Release 1.2 (tag `v1.2`) is r23's
+  layout, signed off without fill; release 1.1 at `v1.1` is r19's layout; release
   1.0 at `0b4ea28` (tag `v1.0`) had the `clk` insertion delay listed as a
   miss.
-- Sign-off from an empty `build/` with every project check passing: r25
-  (`make signoff` at `51131b4`) passed every group in both modes at three
+- Sign-off from an empty `build/` with every project check passing: r27
+  (`make signoff` at `ff824a6`) passed every group in both modes at three
   corners with the filled layout, DRC with the kit's extra rules among them:
   SIGNOFF PASS. Its ECO ended after two rounds, and `make checks` passed the
   floorplan with the fill's keep-outs and core utilization, gated share,
   power ratio, clock tree, TopMetal2 spacing, the four-state reset
   simulation, the scan shift simulation, `antenna_strict`, `fill_timing` and
   `density`. Each check is seen to fail on a bad input (`make
-  check-selftest`, and `make floorplan-check-bad`). r23 (`ca2ff85`) and r19
-  (`1cc2e22`) passed the same way without fill.
-- Hand-off views of r25 with their read-back: the Liberty models carry the
+  check-selftest`, and `make floorplan-check-bad`). r25 (`51131b4`) passed
+  the same way, and r23 (`ca2ff85`) and r19 (`1cc2e22`) without fill.
+- Hand-off views of r27 with their read-back: the Liberty models carry the
   SDC's derate in their check arcs, and no port check reads more slack than
   sign-off's netlist timing by over 1% of the period (largest 0.15% at slow,
   0.07% at fast). `make views-readback-model-bad` fails a slow model written
-  without the derate (32 checks over, worst 2.10%).
+  without the derate (32 checks over, worst 2.20%).
+- Area and power: `make cell-report` counts the cells and their area by kind
+  and the cells' power by group in the bench's three runs, and
+  `flow/cell_compare.py` sets two reports side by side (r27 against r25 in
+  `runs/r27_clean_run.rst`).
 - Signal pins lie inside the outline, each touching its edge, in the layout
   and the abstract (r23; `make floorplan-check` fails a pin past the outline).
 - The flow repeats: the tree stage's balance step works in name order, and a
@@ -145,15 +152,15 @@ Closed:
   the levels whose parent can drive their loads and kept the buffers in
   front of the SRAM clock pins.
 - SRAM input antennas: a diode beside each driven SRAM input (432), and
-  `antenna_strict` found no gate over the kit's ratio on r19's, r23's and
-  r25's GDS.
+  `antenna_strict` found no gate over the kit's ratio on r19's, r23's,
+  r25's and r27's GDS.
 - Fill: metal fill in the database with keep-outs around clock wires and
   signal pins, made again after each ECO session that edits, and Activ and
   GatPoly fill in the GDS outside every cell (r25). `make floorplan-check`
   fills the placed database and fails on a fill square beside a pin. `make
   check-density` (the kit's density deck and an own window count that must
-  agree with it) passed every layer but TopMetal2 on r25, and fails on the
-  GDS before its Activ fill (r24). `make check-fill-timing` passed on r25 and
+  agree with it) passed every layer but TopMetal2 on r25 and r27, and fails on the
+  GDS before its Activ fill (r24). `make check-fill-timing` passed on r25 and r27, and
   fails on fill bars beside every clock wire (`clk` insertion 3.142 ns, r23's
   layout).
 - The ECO's `repair_design` leaves alone the nets that reach the fanout
@@ -164,13 +171,17 @@ Flat timing across levels and a shared IR-drop budget do not apply, because
 the block is one level with no hardened partition.
 
 Open:
-- Release 1.4, the recovered area and power. r27 is signed off with the
+- Release 1.4 keeps little clock margin. r27 is signed off with the
   release's own goals reached (recovered cell area -6.5%, sustained cell
   power -6.2%, idle and half-rate ratios 7.27% and 54.09%). Its tree leaves
   little margin: with fill extracted as ground, `clk` insertion is 2.690 ns
   of the 2.7 ns allowed and skew 0.574 ns of 0.6 ns, where r25 left 62 and
   67 ps. r26, the same flow before the ECO's fix, failed one `shift` hold
   path by 0.017 ns.
+- The project's `fill_timing` check judges capacitance and slew slack at
+  the slow corner in `func` only, though it times `shift` as well. On r27
+  the `shift` figures it leaves out were positive (9.1 fF of capacitance
+  slack with fill).
 - `signoff/pending` keeps three rows, each with a `tool:` reason.
   - `fill_timing`: sign-off's extraction leaves the metal fill out, so
     sign-off times the block as if it had none. A probe on a small database
@@ -179,8 +190,8 @@ Open:
     project's `fill_timing` check (`make check-fill-timing`) extracts a copy
     of the final database with its fill on `VSS` through the same command,
     times it as sign-off does and holds it to every timing limit. Grounded
-    fill bounds the effect from above. On r25 the fill took setup from
-    +0.140 to +0.034 ns and moved `clk` insertion from 2.627 to 2.638 ns.
+    fill bounds the effect from above. On r27 the fill took setup from
+    +0.243 to +0.053 ns and moved `clk` insertion from 2.678 to 2.690 ns.
     The probe, run again for r26 with signoff 1.6d, gave the same figures.
   - `antenna_strict`: sign-off's antenna check is OpenROAD's
     `check_antennas` on the final database, which takes the gate areas of
