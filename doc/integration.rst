@@ -139,8 +139,9 @@ A horizontal TopMetal2 strap crosses all of them, so each strap of the chip's
 grid over the block should drop a TopVia2 at every crossing of its rail.
 
 The specification allows 3% of static drop on each rail, and the chip's drop to
-the With r27's figures the chip may use up to 2.93% on
-``VDD`` and 2.91% on ``VSS`` between its supply and the block's pins.
+the pins adds to the block's. With r27's figures the chip may use up to
+2.93% on ``VDD`` and 2.91% on ``VSS`` between its supply and the block's
+pins.
 
 TopMetal2 belongs to the chip. Its straps and rings over the block must keep
 the kit's TM2.bR spacing: 5 um between TopMetal2 lines where one of them is
@@ -220,7 +221,8 @@ clocks are within them. Release 1.0 (r12's and r13's layout) had 2.852 ns of
 ``clk`` insertion delay and 0.501 ns of skew, release 1.1 (r19) 2.572 ns and
 0.468 ns, and releases 1.2 and 1.3 (r23, r25) 2.627 ns and 0.541 ns. Release
 1.4 drives the early branches of the tree with smaller buffers, which saves
-power and leaves 22 ps of the insertion limit and 16 ps of the skew limit. For balancing the eight engines,
+power and leaves 22 ps of the insertion limit and 16 ps of the skew limit.
+For balancing the eight engines,
 the chip can take the ``clk`` pin of each as a sink with the insertion delay
 above, since all eight are the same layout.
 
