@@ -1,8 +1,17 @@
 # CLOCKS
-create_clock -name clk -period 8.0 [get_ports clk]
+# The core clock's period and setup uncertainty are the specification's 8.0 and 0.24 ns. The 7.0 ns derivative
+# sets both through the environment, REDWING_CLK_PERIOD and REDWING_CLK_SETUP_UNCERTAINTY (7.0 and 0.21, in its
+# sign-off configuration and its flow); every bound of one core period below follows the period.
+set clk_period 8.0
+set clk_setup_uncertainty 0.24
+if {[info exists ::env(REDWING_CLK_PERIOD)]} {
+  set clk_period $::env(REDWING_CLK_PERIOD)
+  set clk_setup_uncertainty $::env(REDWING_CLK_SETUP_UNCERTAINTY)
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name hclk -period 20.0 [get_ports hclk]
 
-set_clock_uncertainty -setup 0.24 [get_clocks clk]
+set_clock_uncertainty -setup $clk_setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -setup 0.60 [get_clocks hclk]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -51,7 +60,7 @@ set_output_delay {*}$outside -min 0.0 $ahb_outputs
 # bounded to one core period without a hold check.
 set static_inputs [get_ports {rst_n scan_in[*]}]
 set_input_delay 0.0 -clock clk $static_inputs
-set_max_delay -ignore_clock_latency 8.0 -from $static_inputs
+set_max_delay -ignore_clock_latency $clk_period -from $static_inputs
 set_false_path -hold -from $static_inputs
 
 # scan_out is static in operation and is bounded like the scan inputs. Chain 7 ends on an hclk flop, so its
@@ -59,7 +68,7 @@ set_false_path -hold -from $static_inputs
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay 0.0 -clock clk $core_scan_outputs
 set_output_delay 0.0 -clock hclk [get_ports {scan_out[7]}]
-set_max_delay -ignore_clock_latency 8.0 -to [get_ports {scan_out[*]}]
+set_max_delay -ignore_clock_latency $clk_period -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # CROSSINGS
@@ -67,20 +76,20 @@ set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # Register request into the first stage of its synchronizer
 set request_sync [get_pins {u_reg_file.u_request_sync.first_stage*/D}]
-set_max_delay -ignore_clock_latency 8.0 -from [get_clocks hclk] -to $request_sync
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks hclk] -to $request_sync
 set_false_path -hold -from [get_clocks hclk] -to $request_sync
 
 # Address, direction and write data, held by the slave and taken by the core once the synchronized request rises
 set request_bundle [get_pins {u_reg_file.access_address*/D u_reg_file.access_write*/D u_reg_file.access_data*/D}]
-set_max_delay -ignore_clock_latency 8.0 -from [get_clocks hclk] -to $request_bundle
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks hclk] -to $request_bundle
 set_false_path -hold -from [get_clocks hclk] -to $request_bundle
 
 # Acknowledge into the first stage of its synchronizer
 set acknowledge_sync [get_pins {u_ahb_slave.u_acknowledge_sync.first_stage*/D}]
-set_max_delay -ignore_clock_latency 8.0 -from [get_clocks clk] -to $acknowledge_sync
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to $acknowledge_sync
 set_false_path -hold -from [get_clocks clk] -to $acknowledge_sync
 
 # Read data and error, held by the core and taken by the slave once the synchronized acknowledge rises
 set response [get_pins {u_ahb_slave.hrdata*/D u_ahb_slave.hresp*/D u_ahb_slave.hreadyout*/D u_ahb_slave.state*/D}]
-set_max_delay -ignore_clock_latency 8.0 -from [get_clocks clk] -to $response
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to $response
 set_false_path -hold -from [get_clocks clk] -to $response
