@@ -1,6 +1,32 @@
 SHELL := /bin/bash
 TOP := redwing_nufft
-CONFIG := signoff/$(TOP).toml
+
+# GRADES
+# GRADE=8ns (the default) builds the specification's block into build/. GRADE=7ns builds the 7.0 ns derivative,
+# whose banks are two 256x32 macros each, into build/7ns with its own sign-off configuration. The func SDC and
+# the flow configuration read the grade's period and bank from the environment.
+GRADE ?= 8ns
+ifeq ($(GRADE),8ns)
+SIGNOFF_NAME := redwing_nufft
+BUILD := build
+export REDWING_DESIGN_JSON := design.json
+export REDWING_BANK_MACRO := RM_IHPSG13_2P_512x32_c2_bm_bist
+export REDWING_VERILOG_DEFINES :=
+unexport REDWING_GRADE REDWING_CLK_PERIOD REDWING_CLK_SETUP_UNCERTAINTY
+else ifeq ($(GRADE),7ns)
+SIGNOFF_NAME := redwing_nufft_7ns
+BUILD := build/7ns
+export REDWING_DESIGN_JSON := design_7ns.json
+export REDWING_BANK_MACRO := RM_IHPSG13_2P_256x32_c2_bm_bist
+export REDWING_VERILOG_DEFINES := -DREDWING_BANK_HALVES
+export REDWING_GRADE := 7ns
+export REDWING_CLK_PERIOD := 7.0
+export REDWING_CLK_SETUP_UNCERTAINTY := 0.21
+else
+$(error GRADE is 8ns or 7ns)
+endif
+export SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
+CONFIG := $(SIGNOFF_CONFIG)
 PYTHON ?= python3
 CORES ?= 8
 
@@ -10,13 +36,13 @@ CORES ?= 8
 test: function model-test place early floorplan-check floorplan-check-bad
 
 function:
-	signoff run $(CONFIG) -j $(CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run $(CONFIG) -j $(CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py
 
 early: place
-	signoff run $(CONFIG) -j $(CORES) --early $(PLACED_ODB) --out build/signoff/early
+	signoff run $(CONFIG) -j $(CORES) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
 # VECTORS
 cases:
@@ -32,7 +58,7 @@ signoff: eco
 	$(MAKE) -k -j 4 --output-sync=target checks
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf $(BUILD)/flow $(BUILD)/eco build/signoff/$(SIGNOFF_NAME)
 
 include flow/flow.mk
 include flow/views.mk

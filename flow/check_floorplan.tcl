@@ -52,37 +52,69 @@ set macro_area 0.0
 foreach inst $macros {
   set macro_area [expr {$macro_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
 }
-set start [expr {($first_cell_area + $macro_area) / $core_area}]
+regexp {set first_macro_area \[expr \{([^\}]+)\}\]} $outline -> first_macro_expression
+set first_macro_area [expr $first_macro_expression]
+set start [expr {($first_cell_area + $first_macro_area) / $core_area}]
 check [expr {abs($start - 0.54) < 0.005}] [format "starting utilization %.1f%% of the core, 54%% planned" [expr {100 * $start}]]
 set utilization [expr {$cell_area / $core_area}]
 check [expr {$utilization <= 0.65}] [format "placed utilization %.1f%%, at most 65%%" [expr {100 * $utilization}]]
 
 # BANK MACROS
-check [expr {[llength $macros] == 8}] "eight bank macros ([llength $macros])"
+# A bank is one macro, or in the 7.0 ns derivative a lower half facing down onto its band and an upper half
+# facing up from below it.
+set halves_per_bank [expr {[llength $macros] == 16 ? 2 : 1}]
+check [expr {[llength $macros] == 8 * $halves_per_bank}] "[expr {8 * $halves_per_bank}] bank macros ([llength $macros])"
+set halves [expr {$halves_per_bank == 1 ? "single" : "lower upper"}]
 foreach inst $macros {
   set name [$inst getName]
-  if {![regexp {u_bank_s([01])_b([0-3])} $name -> set_index bank_index]} {
+  if {![regexp {u_bank_s([01])_b([0-3])\.u_macro(_lower|_upper)?$} $name -> set_index bank_index half]} {
     check 0 "$name is a bank of set 0 or 1"
     continue
   }
+  set half [expr {$half eq "" ? "single" : [string range $half 1 end]}]
+  set label "s${set_index}b$bank_index[expr {$half eq "single" ? "" : " $half"}]"
+  if {$half ni $halves} {
+    check 0 "$label is a bank of [llength $macros] macros"
+    continue
+  }
   set box [$inst getBBox]
-  set bank($set_index,$bank_index) $box
-  set want [expr {$set_index == 0 ? "R0" : "MX"}]
-  check [expr {[$inst getOrient] eq $want}] "s${set_index}b$bank_index orientation [$inst getOrient], $want wanted"
-  check [$inst isFixed] "s${set_index}b$bank_index is fixed"
+  set bank($set_index,$bank_index,$half) $box
+  if {$half eq "single"} {
+    set want [expr {$set_index == 0 ? "R0" : "MX"}]
+  } else {
+    set want [expr {$half eq "lower" ? "R0" : "MX"}]
+  }
+  check [expr {[$inst getOrient] eq $want}] "$label orientation [$inst getOrient], $want wanted"
+  check [$inst isFixed] "$label is fixed"
 }
-if {[array size bank] == 8} {
-  check [expr {[$bank(0,0) yMax] == [$core yMax] && [$bank(0,1) yMax] == [$core yMax]}] \
+if {[array size bank] == [llength $macros]} {
+  set top [lindex $halves 0]
+  set bottom [lindex $halves end]
+  check [expr {[$bank(0,0,$top) yMax] == [$core yMax] && [$bank(0,1,$top) yMax] == [$core yMax]}] \
     "set 0 banks 0 and 1 flush with the north core edge"
-  check [expr {[$bank(1,2) yMin] == [$core yMin] && [$bank(1,3) yMin] == [$core yMin]}] \
+  check [expr {[$bank(1,2,$bottom) yMin] == [$core yMin] && [$bank(1,3,$bottom) yMin] == [$core yMin]}] \
     "set 1 banks 2 and 3 flush with the south core edge"
   foreach j {0 1 2 3} {
-    check [expr {[$bank(0,$j) xMin] == [$bank(1,$j) xMin]}] "bank $j of both sets at one x"
+    set one_x 1
+    foreach set_index {0 1} {
+      foreach half $halves {
+        set one_x [expr {$one_x && [$bank($set_index,$j,$half) xMin] == [$bank(0,$j,$top) xMin]}]
+      }
+    }
+    check $one_x "bank $j of both sets at one x"
   }
-  check [expr {[$bank(0,0) xMin] == [$bank(0,2) xMin] && [$bank(0,0) xMax] < [$bank(0,1) xMin]}] \
+  check [expr {[$bank(0,0,$top) xMin] == [$bank(0,2,$top) xMin] && [$bank(0,0,$top) xMax] < [$bank(0,1,$top) xMin]}] \
     "banks 0 and 2 in the west macro column, 1 and 3 in the east one"
-  check [expr {[$bank(1,0) yMin] > [$bank(0,2) yMax]}] "rows 2 and 3 keep a channel between them"
-  set west_edge [$bank(0,0) xMin]
+  check [expr {[$bank(1,0,$bottom) yMin] > [$bank(0,2,$top) yMax]}] "the upper and lower banks keep a channel between them"
+  if {$halves_per_bank == 2} {
+    set banded 1
+    foreach key [array names bank *,lower] {
+      set upper [string map {lower upper} $key]
+      set banded [expr {$banded && [$bank($key) yMin] > [$bank($upper) yMax]}]
+    }
+    check $banded "each bank's lower half above its upper half, with a band between them"
+  }
+  set west_edge [$bank(0,0,$top) xMin]
 }
 
 # KEEP-OUTS

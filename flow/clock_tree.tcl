@@ -15,15 +15,18 @@ set column_lefts [lsort -real -unique [lmap box $boxes {lindex $box 0}]]
 set column_rights [lsort -real -unique [lmap box $boxes {lindex $box 2}]]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
-set channel_y [expr {([lindex $row_tops 1] + [lindex $row_bottoms 2]) / 2.0}]
+set middle [expr {[llength $row_bottoms] / 2}]
+set channel_y [expr {([lindex $row_tops [expr {$middle - 1}]] + [lindex $row_bottoms $middle]) / 2.0}]
 set gap_x [expr {([lindex $column_rights 0] + [lindex $column_lefts end]) / 2.0}]
 set west_x [expr {($core_x0 + [lindex $column_lefts 0]) / 2.0}]
 
-# The regions are the halves of the west column, of each macro column's bands and of the east column.
+# The regions are the west column, each macro column and the east column, cut at the height of each band.
 set region_x [list $west_x {*}[lmap left $column_lefts right $column_rights {expr {($left + $right) / 2.0}}] \
   [expr {([lindex $column_rights end] + $core_x1) / 2.0}]]
-set region_y [list [expr {([lindex $row_tops 0] + [lindex $row_bottoms 1]) / 2.0}] \
-  [expr {([lindex $row_tops 2] + [lindex $row_bottoms 3]) / 2.0}]]
+set region_y {}
+for {set row 0} {$row < [llength $row_bottoms]} {incr row 2} {
+  lappend region_y [expr {([lindex $row_tops $row] + [lindex $row_bottoms [expr {$row + 1}]]) / 2.0}]
+}
 set regions {}
 foreach x $region_x {
   foreach y $region_y {

@@ -11,6 +11,9 @@ export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SDC_FILE = $(FLOW_DIR)/flow.sdc
 export FLOW_SDC = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 8000
+ifeq ($(REDWING_GRADE),7ns)
+export ABC_CLOCK_PERIOD_IN_PS = 7000
+endif
 
 # Wire parasitics of the estimates, fitted to sign-off's extraction and scaled to its corners (layer_rc.tcl).
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
@@ -20,6 +23,9 @@ export NUM_CORES = 8
 # BANK MACRO VIEWS
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
+ifeq ($(REDWING_GRADE),7ns)
+SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+endif
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
 export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
@@ -40,6 +46,9 @@ export ABC_AREA = 1
 # Unpacked arrays in the RTL are register files and tables, never RAMs, so they stay flops and gates. Left to
 # memory inference, arrays written under two clock gates stay unmapped.
 export SYNTH_SLANG_ARGS = --no-implicit-memories
+ifeq ($(REDWING_GRADE),7ns)
+export SYNTH_SLANG_ARGS += -DREDWING_BANK_HALVES
+endif
 
 # The generated tables are case statements, which Yosys turns into ROMs and then into gates. The largest,
 # 512 x 26 bits, is over the stock limit for memories.

@@ -7,7 +7,7 @@
 # round finds nothing to repair in the extracted layout.
 set project [file dirname [file dirname [file normalize [info script]]]]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$::env(REDWING_BANK_MACRO)
 set reports $::env(ECO_REPORTS)
 file mkdir $reports
 # The thread count is pinned, so that the repair and the router give the same result on every machine.

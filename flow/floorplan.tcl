@@ -9,20 +9,34 @@ set core_y1 [expr {[$core yMax] / double($dbu)}]
 set die_y1 [expr {[[$block getDieArea] yMax] / double($dbu)}]
 
 # BANK MACROS
+# A bank is one macro, or two halves (u_macro_lower, u_macro_upper) in the 7.0 ns derivative. The macros are
+# found by their view, whatever their size.
 set banks [dict create]
+set halves_per_bank 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "RM_IHPSG13_2P_512x32_c2_bm_bist"} {
+  if {![[$inst getMaster] isBlock]} {
     continue
   }
-  if {![regexp {u_bank_s([01])_b([0-3])} [$inst getName] -> set_index bank_index]} {
-    utl::error FLW 910 "bank macro [$inst getName] has no set and bank in its name"
+  if {![regexp {u_bank_s([01])_b([0-3])\.u_macro(_lower|_upper)?$} [$inst getName] -> set_index bank_index half]} {
+    utl::error FLW 910 "bank macro [$inst getName] has no set, bank and half in its name"
   }
-  dict set banks $set_index $bank_index $inst
+  dict set banks $set_index $bank_index [expr {$half eq "" ? "single" : [string range $half 1 end]}] $inst
   set macro_width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
   set macro_height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
 }
-if {[llength [dict keys $banks]] != 2 || [dict size [dict get $banks 0]] != 4 || [dict size [dict get $banks 1]] != 4} {
-  utl::error FLW 911 "expected banks 0 to 3 of sets 0 and 1"
+foreach set_index {0 1} {
+  foreach bank_index {0 1 2 3} {
+    if {![dict exists $banks $set_index $bank_index]} {
+      utl::error FLW 911 "expected banks 0 to 3 of sets 0 and 1"
+    }
+    set halves [lsort [dict keys [dict get $banks $set_index $bank_index]]]
+    if {$halves_per_bank == 0} {
+      set halves_per_bank [llength $halves]
+    }
+    if {$halves ne "single" && $halves ne "lower upper" || [llength $halves] != $halves_per_bank} {
+      utl::error FLW 911 "bank $set_index.$bank_index has halves {$halves}"
+    }
+  }
 }
 
 # COLUMNS AND BANDS
@@ -31,7 +45,7 @@ if {[llength [dict keys $banks]] != 2 || [dict size [dict get $banks 0]] != 4 ||
 set west_share 0.36
 
 # The gap between the macro columns carries the clock branches and the vertical routes from band to band, and
-# the channel between rows 2 and 3 the trunk and the routes from column to column. At 40 um each, the first
+# the channel between the middle rows the trunk and the routes from column to column. At 40 um each, the first
 # placement's global route overflowed over the two middle rows of macros and in the channel.
 set column_gap 100.0
 set channel 80.0
@@ -39,27 +53,53 @@ set free_width [expr {$core_x1 - $core_x0 - 2 * $macro_width - $column_gap}]
 set west_width [expr {round($free_width * $west_share / 0.48) * 0.48}]
 set left_x [expr {$core_x0 + $west_width}]
 set right_x [expr {$left_x + $macro_width + $column_gap}]
-set band [expr {($core_y1 - $core_y0 - 4 * $macro_height - $channel) / 2.0}]
+
+# A column holds the banks of two bank indices, each of both sets. With one macro a bank, set 0 faces down onto a
+# band and set 1 faces up from below it, so the same bit of a bank's two sets lies at one x. With two halves, each
+# bank has a band of its own, with the lower half facing down onto it and the upper half facing up, so that the
+# read data of both halves meets at the capture register. The backs of neighbouring banks abut.
+set rows_per_column [expr {4 * $halves_per_bank}]
+set bands_per_column [expr {2 * $halves_per_bank}]
+set band [expr {($core_y1 - $core_y0 - $rows_per_column * $macro_height - $channel) / $bands_per_column}]
 if {$band < 60.0} {
   utl::error FLW 912 [format "bands of %.1f um leave no room for the lanes" $band]
 }
-puts [format "floorplan: west column %.1f um, east column %.1f um, bands %.1f um, channel %.1f um" \
-  $west_width [expr {$core_x1 - $right_x - $macro_width}] $band $channel]
+puts [format "floorplan: %d macros, west column %.1f um, east column %.1f um, bands %.1f um, channel %.1f um" \
+  [expr {8 * $halves_per_bank}] $west_width [expr {$core_x1 - $right_x - $macro_width}] $band $channel]
 
 # BANK ROWS
-# Set 0 faces down onto its band and set 1 faces up, so the same bit of a bank's two macros lies at one x.
-set row_y [dict create \
-  0,upper [expr {$core_y1 - $macro_height}] \
-  1,upper [expr {$core_y1 - 2 * $macro_height - $band}] \
-  0,lower [expr {$core_y0 + $macro_height + $band}] \
-  1,lower $core_y0]
-set orientation {0 R0 1 MX}
-dict for {set_index set_banks} $banks {
-  dict for {bank_index inst} $set_banks {
+# Each slot lists its macros from the top down as set, bank row, half, orientation, with a band after a macro
+# that faces down.
+if {$halves_per_bank == 1} {
+  set slots {
+    {0 upper single R0} {1 upper single MX} channel
+    {0 lower single R0} {1 lower single MX}
+  }
+} else {
+  set slots {
+    {0 upper lower R0} {0 upper upper MX} {1 upper lower R0} {1 upper upper MX} channel
+    {0 lower lower R0} {0 lower upper MX} {1 lower lower R0} {1 lower upper MX}
+  }
+}
+set y $core_y1
+foreach slot $slots {
+  if {$slot eq "channel"} {
+    set y [expr {$y - $channel}]
+    continue
+  }
+  lassign $slot set_index row half orientation
+  set y [expr {$y - $macro_height}]
+  foreach bank_index {0 1 2 3} {
+    if {($bank_index < 2) != ($row eq "upper")} {
+      continue
+    }
+    set inst [dict get $banks $set_index $bank_index $half]
     set x [expr {$bank_index % 2 == 0 ? $left_x : $right_x}]
-    set y [dict get $row_y $set_index,[expr {$bank_index < 2 ? "upper" : "lower"}]]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [dict get $orientation $set_index] -exact
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
+  }
+  if {$orientation eq "R0"} {
+    set y [expr {$y - $band}]
   }
 }
 

@@ -1,9 +1,9 @@
 FLOW_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-FLOW_WORK = $(FLOW_PROJECT)/build/flow
+FLOW_WORK = $(FLOW_PROJECT)/$(BUILD)/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/redwing_nufft/base
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/redwing_nufft/eco
-ECO_WORK = $(FLOW_PROJECT)/build/eco
+ECO_WORK = $(FLOW_PROJECT)/$(BUILD)/eco
 
 # NUM_CORES is pinned so that placement and repair give the same result on every machine.
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
@@ -85,7 +85,7 @@ ECO_THIS = $(ECO_WORK)/round$(ECO_ROUND)
 eco-round:
 	rm -rf $(ECO_THIS)
 	mkdir -p $(ECO_THIS)
-	-signoff run signoff/redwing_nufft.toml -j 8 --only parasitics -D results=$(ECO_LAST) \
+	-signoff run $(CONFIG) -j 8 --only parasitics -D results=$(ECO_LAST) \
 		--out $(ECO_THIS)/parasitics > $(ECO_THIS)/parasitics.log 2>&1
 	for corner in slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C; do \
 	  test -s $(ECO_THIS)/parasitics/parasitics/$$corner.spef || { echo "no sign-off SPEF for $$corner"; exit 1; }; \
@@ -114,7 +114,7 @@ flow-home:
 
 # CELLS BY UNIT
 # A second synthesis that keeps the hierarchy, only for counting; buffers and ties are left out of the count.
-UNIT_WORK = $(FLOW_PROJECT)/build/units
+UNIT_WORK = $(FLOW_PROJECT)/$(BUILD)/units
 UNIT_NETLIST = $(UNIT_WORK)/results/ihp-sg13g2/redwing_nufft/hier/1_2_yosys.v
 UNITS = u_gridder.u_front_end u_gridder.u_kernel_weights u_gridder.g_lane u_gridder u_bank_s \
 	u_processor.u_dispersion u_processor.u_pool u_processor.u_fft u_processor.u_output u_processor.u_twiddle \
@@ -125,7 +125,7 @@ unit-cells: flow-home
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk \
 		WORK_HOME=$(UNIT_WORK) FLOW_VARIANT=hier NUM_CORES=4 SYNTH_HIERARCHICAL=1 synth
 	yosys -q -p "read_liberty -lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib; \
-		read_liberty -lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib; \
+		read_liberty -lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(REDWING_BANK_MACRO)_slow_1p08V_125C.lib; \
 		read_verilog $(UNIT_NETLIST); hierarchy -top redwing_nufft; delete t:sg13g2_buf_* t:sg13g2_tiehi t:sg13g2_tielo; \
 		tee -q -o $(UNIT_WORK)/unit_stat.txt stat -liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib -top redwing_nufft"
 	python3 $(FLOW_PROJECT)/flow/unit_cells.py $(UNIT_WORK)/unit_stat.txt $(UNITS) | tee $(UNIT_WORK)/unit_cells.txt
@@ -134,11 +134,11 @@ unit-cells: flow-home
 # PICTURE_ODB names the database to draw; the DEF is written beside the picture. PICTURE_WINDOW, in um as
 # "x0 y0 x1 y1", draws a part of it, and PICTURE_FILLS=1 draws the metal fill too.
 PICTURE_ODB ?= $(PLACED_ODB)
-PICTURE ?= $(FLOW_PROJECT)/build/pictures/layout.png
+PICTURE ?= $(FLOW_PROJECT)/$(BUILD)/pictures/layout.png
 PICTURE_WINDOW ?=
 PICTURE_FILLS ?= 0
 PLATFORM_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(REDWING_BANK_MACRO).lef
 
 .PHONY: picture
 picture:
@@ -161,20 +161,20 @@ report-ports:
 # outline, and on one with a fill square beside a pin.
 .PHONY: floorplan-check-bad
 floorplan-check-bad: place
-	mkdir -p $(FLOW_PROJECT)/build/checks/bad
-	PLACED_ODB=$(PLACED_ODB) ROTATED_ODB=$(FLOW_PROJECT)/build/checks/bad/rotated.odb \
+	mkdir -p $(FLOW_PROJECT)/$(BUILD)/checks/bad
+	PLACED_ODB=$(PLACED_ODB) ROTATED_ODB=$(FLOW_PROJECT)/$(BUILD)/checks/bad/rotated.odb \
 		openroad -exit -no_splash -no_init $(FLOW_PROJECT)/flow/rotate_bank.tcl
-	! PLACED_ODB=$(FLOW_PROJECT)/build/checks/bad/rotated.odb openroad -exit -no_splash -no_init \
-		$(FLOW_PROJECT)/flow/check_floorplan.tcl > $(FLOW_PROJECT)/build/checks/bad/floorplan.log
-	grep "FAIL s1b2 orientation R0, MX wanted" $(FLOW_PROJECT)/build/checks/bad/floorplan.log
-	PLACED_ODB=$(PLACED_ODB) BAD_ODB=$(FLOW_PROJECT)/build/checks/bad/pin_outside.odb \
+	! PLACED_ODB=$(FLOW_PROJECT)/$(BUILD)/checks/bad/rotated.odb openroad -exit -no_splash -no_init \
+		$(FLOW_PROJECT)/flow/check_floorplan.tcl > $(FLOW_PROJECT)/$(BUILD)/checks/bad/floorplan.log
+	grep "FAIL s1b2 orientation R0, MX wanted" $(FLOW_PROJECT)/$(BUILD)/checks/bad/floorplan.log
+	PLACED_ODB=$(PLACED_ODB) BAD_ODB=$(FLOW_PROJECT)/$(BUILD)/checks/bad/pin_outside.odb \
 		openroad -exit -no_splash -no_init $(FLOW_PROJECT)/flow/pin_outside.tcl
-	! PLACED_ODB=$(FLOW_PROJECT)/build/checks/bad/pin_outside.odb openroad -exit -no_splash -no_init \
-		$(FLOW_PROJECT)/flow/check_floorplan.tcl > $(FLOW_PROJECT)/build/checks/bad/pin_outside.log
-	grep "FAIL pin shapes within the outline (226 shapes, 1 past it: clk)" $(FLOW_PROJECT)/build/checks/bad/pin_outside.log
-	PLACED_ODB=$(PLACED_ODB) BAD_ODB=$(FLOW_PROJECT)/build/checks/bad/fill_at_pin.odb \
+	! PLACED_ODB=$(FLOW_PROJECT)/$(BUILD)/checks/bad/pin_outside.odb openroad -exit -no_splash -no_init \
+		$(FLOW_PROJECT)/flow/check_floorplan.tcl > $(FLOW_PROJECT)/$(BUILD)/checks/bad/pin_outside.log
+	grep "FAIL pin shapes within the outline (226 shapes, 1 past it: clk)" $(FLOW_PROJECT)/$(BUILD)/checks/bad/pin_outside.log
+	PLACED_ODB=$(PLACED_ODB) BAD_ODB=$(FLOW_PROJECT)/$(BUILD)/checks/bad/fill_at_pin.odb \
 		openroad -exit -no_splash -no_init $(FLOW_PROJECT)/flow/fill_at_pin.tcl
-	! PLACED_ODB=$(FLOW_PROJECT)/build/checks/bad/fill_at_pin.odb openroad -exit -no_splash -no_init \
-		$(FLOW_PROJECT)/flow/check_floorplan.tcl > $(FLOW_PROJECT)/build/checks/bad/fill_at_pin.log
+	! PLACED_ODB=$(FLOW_PROJECT)/$(BUILD)/checks/bad/fill_at_pin.odb openroad -exit -no_splash -no_init \
+		$(FLOW_PROJECT)/flow/check_floorplan.tcl > $(FLOW_PROJECT)/$(BUILD)/checks/bad/fill_at_pin.log
 	grep "FAIL no fill within 2.0 um of a signal pin on its layer or the next ones (1 pins with fill nearer: clk)" \
-		$(FLOW_PROJECT)/build/checks/bad/fill_at_pin.log
+		$(FLOW_PROJECT)/$(BUILD)/checks/bad/fill_at_pin.log

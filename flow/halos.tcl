@@ -34,7 +34,10 @@ set row_bottoms [lsort -real -unique [lmap box $boxes {lindex $box 1}]]
 set row_tops [lsort -real -unique [lmap box $boxes {lindex $box 3}]]
 set column_lefts [lsort -real -unique [lmap box $boxes {lindex $box 0}]]
 set column_rights [lsort -real -unique [lmap box $boxes {lindex $box 2}]]
-set channel [list [lindex $column_lefts 0] [lindex $row_tops 1] [lindex $column_rights end] [lindex $row_bottoms 2]]
-set gap [list [lindex $column_rights 0] [lindex $row_bottoms 1] [lindex $column_lefts end] [lindex $row_tops 2]]
+set middle [expr {[llength $row_bottoms] / 2}]
+set channel [list [lindex $column_lefts 0] [lindex $row_tops [expr {$middle - 1}]] [lindex $column_rights end] \
+  [lindex $row_bottoms $middle]]
+set gap [list [lindex $column_rights 0] [lindex $row_bottoms [expr {$middle - 1}]] [lindex $column_lefts end] \
+  [lindex $row_tops $middle]]
 create_blockage -region $channel -soft
 create_blockage -region $gap -soft

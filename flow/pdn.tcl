@@ -42,7 +42,7 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # BANK MACRO GRID
 # The macros take VDD, VDDARRAY and VSS on upright Metal4 pins, which only Metal5 straps across them reach.
-define_pdn_grid -name bank -macro -cells RM_IHPSG13_2P_512x32_c2_bm_bist -voltage_domains CORE -halo {4.0 4.0}
+define_pdn_grid -name bank -macro -cells $::env(REDWING_BANK_MACRO) -voltage_domains CORE -halo {4.0 4.0}
 add_pdn_stripe -grid bank -layer Metal5 -width 2.0 -pitch 20.16 -offset 10.08
 add_pdn_connect -grid bank -layers {Metal4 Metal5}
 add_pdn_connect -grid bank -layers {Metal5 TopMetal1}

@@ -2,7 +2,7 @@
 # on one layout. SLACK_ODB names the routed database, SLACK_SPEF a SPEF file to read (or "estimate" for the
 # flow's placement estimate), SLACK_SDC the constraints and SLACK_OUT the report.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$::env(REDWING_BANK_MACRO)
 set_thread_count 4
 
 define_corners slow

@@ -7,10 +7,10 @@
 # slow and fast, and in the slow session also the abstract, both netlists and the func SDC. The shift SDC needs
 # a session of its own, because OpenSTA writes the constraints of one mode a session. Each Liberty session adds
 # the SDC's derate to the model's check arcs (flow/views_derate.tcl), which the tool writes without it.
-VIEWS ?= $(FLOW_PROJECT)/build/views
+VIEWS ?= $(FLOW_PROJECT)/$(BUILD)/views
 VIEWS_ODB ?= $(ECO_RESULTS)/6_final.odb
 VIEWS_GDS ?= $(ECO_RESULTS)/6_final.gds
-VIEWS_SIGNOFF ?= $(FLOW_PROJECT)/build/signoff/redwing_nufft
+VIEWS_SIGNOFF ?= $(FLOW_PROJECT)/build/signoff/$(SIGNOFF_NAME)
 VIEWS_CONSTRAINTS ?= $(FLOW_PROJECT)/constraints
 VIEWS_CORNERS = slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
 VIEWS_THREADS ?= 4
@@ -85,7 +85,7 @@ views-readback:
 # BAD INPUT
 # The read-back must fail on a view that differs from what sign-off read: a copy of the views whose slow SPEF
 # has one resistor value changed.
-VIEWS_BAD ?= $(FLOW_PROJECT)/build/views_bad
+VIEWS_BAD ?= $(FLOW_PROJECT)/$(BUILD)/views_bad
 
 views-readback-bad:
 	rm -rf $(VIEWS_BAD)
@@ -98,7 +98,7 @@ views-readback-bad:
 
 # The read-back must also fail on a slow model whose check arcs are as write_timing_model leaves them, without
 # the derate. Only the slow func session is run again, into a copy of the views.
-VIEWS_MODEL_BAD ?= $(FLOW_PROJECT)/build/views_model_bad
+VIEWS_MODEL_BAD ?= $(FLOW_PROJECT)/$(BUILD)/views_model_bad
 
 views-readback-model-bad:
 	rm -rf $(VIEWS_MODEL_BAD)

@@ -2,7 +2,7 @@ set corner $::env(VIEWS_CORNER)
 set mode $::env(VIEWS_MODE)
 set views $::env(VIEWS_DIR)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$::env(REDWING_BANK_MACRO)
 
 # DESIGN AT ONE CORNER
 # Each session loads one corner only. With both loaded, the fast model takes the slow clock-to-output.

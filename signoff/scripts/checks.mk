@@ -1,6 +1,6 @@
 CHECK_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-CHECK_RESULTS ?= build/flow/results/ihp-sg13g2/redwing_nufft/eco
-CHECK_WORK ?= build/checks
+CHECK_RESULTS ?= $(BUILD)/flow/results/ihp-sg13g2/redwing_nufft/eco
+CHECK_WORK ?= $(BUILD)/checks
 CHECK_BAD = $(CHECK_WORK)/bad
 CHECK_TOP ?= redwing_nufft
 OPENROAD_SCRIPT = openroad -no_splash -no_init -exit
@@ -9,7 +9,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 GATED_DESIGN ?= $(CHECK_RESULTS)/6_final.odb
 POWER_DESIGN ?= $(CHECK_RESULTS)/6_final.odb
 # The parasitics are those of the last whole sign-off run, at typical for power and at slow and fast for the tree.
-SIGNOFF_SPEF ?= build/signoff/redwing_nufft/parasitics
+SIGNOFF_SPEF ?= build/signoff/$(SIGNOFF_NAME)/parasitics
 POWER_SPEF ?= $(SIGNOFF_SPEF)/typ_1p20V_25C.spef
 CLOCK_DESIGN ?= $(CHECK_RESULTS)/6_final.odb
 CLOCK_SPEF ?= $(SIGNOFF_SPEF)/slow_1p08V_125C.spef $(SIGNOFF_SPEF)/fast_1p32V_m40C.spef

@@ -1,9 +1,10 @@
 set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
 set libraries $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set bank_macro $::env(REDWING_BANK_MACRO)
 set corner_files [dict create \
-  slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C} \
-  fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C}]
+  slow [list sg13g2_stdcell_slow_1p08V_125C ${bank_macro}_slow_1p08V_125C] \
+  fast [list sg13g2_stdcell_fast_1p32V_m40C ${bank_macro}_fast_1p32V_m55C]]
 
 # DESIGN AT ONE CORNER AND MODE
 lassign [dict get $corner_files $corner] cells sram

@@ -19,7 +19,8 @@ fail() {
 [[ -f $design ]] || fail "no netlist or database '$design'"
 [[ -f $sdc ]] || fail "no SDC '$sdc'"
 [[ -z $spef || -f $spef ]] || fail "no SPEF '$spef'"
-[[ -f design.json ]] || fail "design.json not found; run from the project's root"
+design_json=${REDWING_DESIGN_JSON:-}
+[[ -n $design_json && -f $design_json ]] || fail "REDWING_DESIGN_JSON names no design JSON; run from the project's root"
 design=$(readlink -f "$design")
 sdc=$(readlink -f "$sdc")
 [[ -n $spef ]] && spef=$(readlink -f "$spef")
@@ -45,14 +46,15 @@ build_bench() {
 }
 
 # BENCH AND MODELS
-mapfile -t rtl < <(jq -r '.files[]' design.json)
-mapfile -t bench < <(jq -r '.bench.files[]' design.json)
-bench_top=$(jq -r '.bench.top' design.json)
-timescale=$(jq -r '.bench.timescale // "1ns/1ps"' design.json)
-period_ns=$(jq -r '.clocks[0].period_ns' design.json)
-[[ $bench_top == redwing_nufft_tb ]] || fail "power_window.sv wraps redwing_nufft_tb, design.json names $bench_top"
+mapfile -t rtl < <(jq -r '.files[]' "$design_json")
+mapfile -t defines < <(jq -r '(.defines // {}) | to_entries[] | "+define+\(.key)=\(.value)"' "$design_json")
+mapfile -t bench < <(jq -r '.bench.files[]' "$design_json")
+bench_top=$(jq -r '.bench.top' "$design_json")
+timescale=$(jq -r '.bench.timescale // "1ns/1ps"' "$design_json")
+period_ns=$(jq -r '.clocks[0].period_ns' "$design_json")
+[[ $bench_top == redwing_nufft_tb ]] || fail "power_window.sv wraps redwing_nufft_tb, $design_json names $bench_top"
 sram=(
-  "$libraries/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
+  "$libraries/sg13g2_sram/verilog/${REDWING_BANK_MACRO:?}.v"
   "$libraries/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 )
 
@@ -63,7 +65,7 @@ yosys -q -l "$work/cells.log" -p "read_liberty -ignore_miss_func \
 
 # POWER WINDOWS FROM THE RTL
 printf '`verilator_config\nno_inline -module "%s"\n' "$top" > "$work/design.vlt"
-build_bench "$work/rtl" "$bench_top" "$work/design.vlt" ${rtl[@]} "${bench[@]}" "$here/cell_models.sv" "${sram[@]}"
+build_bench "$work/rtl" "$bench_top" "$work/design.vlt" "${defines[@]}" ${rtl[@]} "${bench[@]}" "$here/cell_models.sv" "${sram[@]}"
 declare -A from_ns to_ns
 runs=(workload half idle)
 for run in "${runs[@]}"; do

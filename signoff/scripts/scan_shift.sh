@@ -48,7 +48,7 @@ yosys -q -l "$work/cells.log" -p "read_liberty -ignore_miss_func \
   write_verilog -noattr $work/cells.v" > /dev/null || fail "yosys could not model the cells"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL --top-module scan_shift_tb \
   --Mdir "$work/obj" "$here/scan_shift_tb.sv" "$netlist" "$work/cells.v" "$here/cell_models.sv" \
-  "$libraries/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
+  "$libraries/sg13g2_sram/verilog/${REDWING_BANK_MACRO:?}.v" \
   "$libraries/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" > "$work/verilator.log" 2>&1 \
   || fail "verilator stopped, see $work/verilator.log"
 "$work/obj/Vscan_shift_tb" "${plusargs[@]}" > "$work/shift.log" 2>&1 \

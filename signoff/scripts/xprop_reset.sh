@@ -25,9 +25,9 @@ yosys -q -l "$work/cells.log" -p "read_liberty -ignore_miss_func \
 
 # SIMULATION
 # Icarus reports that it makes some always_comb blocks sensitive to whole arrays, which changes no result.
-iverilog -g2012 -DFUNCTIONAL -s xprop_reset_tb -o "$work/xprop.vvp" "$here/xprop_reset_tb.sv" "$@" \
+iverilog -g2012 -DFUNCTIONAL ${REDWING_VERILOG_DEFINES:-} -s xprop_reset_tb -o "$work/xprop.vvp" "$here/xprop_reset_tb.sv" "$@" \
   "$work/cells.v" "$here/cell_models.sv" \
-  "$libraries/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
+  "$libraries/sg13g2_sram/verilog/${REDWING_BANK_MACRO:?}.v" \
   "$libraries/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" > "$work/iverilog.log" 2>&1 \
   || fail "iverilog stopped, see $work/iverilog.log"
 vvp -n "$work/xprop.vvp" > "$work/xprop.log" 2>&1
