@@ -45,9 +45,10 @@ the core domain. Bins in flight are lost, and ``bin_valid`` falls at once.
 The AHB slave sees the core reset through a reset synchronizer clocked by
 ``hclk``, followed by a second two-flop synchronizer so that its
 asynchronous assertion never reaches the slave's state directly. An access
-that meets the core reset gets ERROR, and so does any access whose address
-phase is sampled at one of the first three ``hclk`` edges after ``rst_n``
-rises. From the fourth edge on, accesses complete normally. A fabric reset alone clears only the AHB slave and its half of the
+that meets the core reset gets ERROR, unless the core had already
+acknowledged it (see Where requests meet), and so does any access whose
+address phase is sampled at one of the first three ``hclk`` edges after
+``rst_n`` rises. From the fourth edge on, accesses complete normally. A fabric reset alone clears only the AHB slave and its half of the
 handshake. Register contents and the core's work are kept.
 
 Sample port
@@ -323,18 +324,34 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - ``COMMIT`` write in the same cycle as an accepted ``smp_start`` whose
-       direction matches
-     - The core applies the register access and the sweep start in a fixed
-       order: the sweep start first. The sweep keeps the old set, and the
-       commit waits for the next sweep.
+   * - ``COMMIT`` write that sets a clear bit, in the same cycle as an
+       accepted ``smp_start`` that uses the set
+     - The core applies the sweep start first and then the register access.
+       The sweep keeps the active set, and the staged set waits for the next
+       sweep that uses it.
+   * - ``COMMIT`` write of a bit that is already set, in the same cycle as an
+       accepted ``smp_start`` that takes the staged set
+     - The sweep start again acts first. The sweep takes the staged set, and
+       the write then sets the bit again, so ``COMMIT`` still reads 1. The
+       next sweep that uses the set takes the same staged values, and until
+       then a write to its staging registers gets ERROR. Software avoids this
+       case if it writes a ``COMMIT`` bit only while that bit reads 0.
    * - Write to a staging register while its ``COMMIT`` bit is set
      - ERROR, register unchanged
    * - ``COMMIT.DISP`` set while a dispersion pass runs
      - No effect on that pass; its values came with its sweep
    * - AHB access while ``rst_n`` is low, or a core reset during the access
-     - ERROR. A write is applied whole or not at all. The slave raises no new
-       request until the acknowledge has fallen.
+     - ERROR, except in the case of the next row. A write is applied whole or
+       not at all. The slave raises no new request until the acknowledge has
+       fallen.
+   * - Core reset after the core has acknowledged the access, with the
+       acknowledge already sampled by the slave on ``hclk`` (high at the last
+       ``hclk`` edge before ``rst_n`` falls)
+     - The access was applied in the core before the reset and completes as
+       it would have without it. The slave ends the wait at the same edge,
+       which is the first or second ``hclk`` edge after ``rst_n`` falls. A
+       read returns its data with OKAY, and a write gets OKAY, or ERROR if
+       its staging register was locked.
    * - ``hresetn`` during an access
      - The access ends unseen by the master. A write is applied whole or not
        at all. Register contents are kept.
@@ -352,6 +369,12 @@ Where requests meet
      - The pair has left; the next A-scan waits until ``bin_ready`` rises
    * - ``smp_start`` during the initial clear, or while no set is FREE
      - The sweep is dropped and counted, ``DROP_BUSY`` is set
+   * - ``smp_start`` while the last pairs of an A-scan are still on their way
+       to the bin port, with the other set busy
+     - The set of that A-scan is FREE once its last pair has been read and
+       cleared, before that pair leaves, so the sweep is accepted into it.
+       With ``bin_ready`` low the window lasts until the pairs have left. The
+       Specification gives the cycle count in its section on bank sets.
    * - ``smp_start`` on two consecutive cycles
      - The first sweep is short and dropped; the second is judged as usual
    * - Two ``STATUS`` W1C writes and a new drop in one cycle

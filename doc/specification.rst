@@ -78,7 +78,9 @@ A core reset alone has these effects:
 * the AHB slave sees the core reset through a reset synchronizer on ``hclk``
   and a second two-flop synchronizer behind it (asserted within two edges,
   released four ``hclk`` edges after ``rst_n`` rises), and answers the access
-  in flight and any access meanwhile with ERROR.
+  in flight and any access meanwhile with ERROR. An access that the core had
+  acknowledged before the reset can still end with OKAY, as the Interface
+  note sets out in Where requests meet.
 
 Seen from the AHB side, the core leaves reset when that synchronizer
 releases. Because four ``hclk`` edges take longer than two ``clk`` edges, the
@@ -239,8 +241,8 @@ off, ``A_DLY`` and ``B_DLY`` are tied to 1, and ``MEN`` is held low while
      - After 512 cycles of zero writes on port B
    * - FREE
      - 1
-     - After the clear, or when an A-scan has left and its zero writes have
-       landed
+     - After the clear, or two cycles after the zero write of an A-scan's
+       last pair
      - At an accepted ``smp_start`` that takes the set
    * - GRIDDING
      - 2
@@ -254,11 +256,25 @@ off, ``A_DLY`` and ``B_DLY`` are tied to 1, and ``MEN`` is held low while
    * - PROCESSING
      - 4
      - From FULL
-     - FREE when the last pair has left and the set is cleared
+     - FREE two cycles after the zero write of the last pair, which can be
+       before that pair has left
 
 A sweep takes a FREE set. If both are FREE it takes the one after the set
 taken last. The short-sweep clear uses port B only and can run while the
 other set is processed.
+
+A processed set is released when its words are cleared, not when its
+A-scan has left. The output stage writes zero over each pair as it takes it
+from the banks, and the set becomes FREE two cycles after the zero write of
+the last pair. That pair is then still in the output pipeline or the skid
+buffer. With ``bin_ready`` held high through the A-scan, a ``smp_start`` is
+accepted into the set from nine cycles before the cycle in which the last
+pair transfers. While ``bin_ready`` is low the last pairs can wait at the
+port for any length of time, and the set stays FREE meanwhile. A sweep start
+in that window is therefore accepted, and not dropped with ``DROP_BUSY``. No
+data is at risk, because the words are already zero and the pairs in flight
+no longer read the banks. The other set, if it is FULL, still starts
+processing only after the last pair has left.
 
 Processing multipliers
 ~~~~~~~~~~~~~~~~~~~~~~

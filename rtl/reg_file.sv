@@ -150,7 +150,7 @@ module reg_file (
   logic       drop_short_next;
   logic       control_clk;
 
-  // A sweep start and a COMMIT write in one cycle: the sweep takes the old set.
+  // A sweep start and a COMMIT write in one cycle: a set bit is taken and written again in that cycle.
   assign taken[0] = sweep_accept & ~sweep_dir & commit[0];
   assign taken[1] = sweep_accept & sweep_dir & commit[1];
   assign taken[2] = sweep_accept & commit[2];

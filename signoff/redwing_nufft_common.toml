@@ -1,6 +1,6 @@
 # The parts of the sign-off configuration that the 8.0 ns block and the 7.0 ns derivative share: the power
-# window, the inserted scan ports, the crossings, the allowed unread inputs and the outline. Each configuration
-# includes its own limits and this file.
+# window, the inserted scan ports, the crossings, the allowed unread inputs, the corner-case testbench and the
+# outline. Each configuration includes its own limits and this file.
 
 [power]
 from_ns = "window_start_ns"
@@ -44,6 +44,13 @@ reason = "four-phase request and acknowledge of the register crossing"
 scheme = "qualified"
 from = ["u_ahb_slave.bus_address", "u_ahb_slave.bus_write", "u_ahb_slave.bus_write_data", "u_reg_file.bus_read_data", "u_reg_file.bus_error"]
 reason = "held stable while the request or acknowledge is high and taken once its synchronized copy rises"
+
+# CORNER-CASE TESTBENCH
+[[extra_bench]]
+top = "redwing_nufft_corner_tb"
+files = ["tb/redwing_nufft_corner_tb.sv"]
+plusargs = ["+test=free_before_last", "+test=commit_at_start", "+test=ack_at_reset"]
+timescale = "1ns/1ps"
 
 # OUTLINE
 # Fixed at RTL freeze: die 2,466.00 x 1,644.00 um, 1.5:1, at 54.0% starting utilization (Specification, Outline).
