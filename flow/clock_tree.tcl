@@ -122,9 +122,23 @@ proc add_taps {driver net_name iterms regions prefix} {
   if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1"} {
     set drive_nets {}
     set keys [dict keys $groups]
+    set chunks {}
     for {set first 0} {$first < [llength $keys]} {incr first 8} {
-      set loads [concat {*}[lmap key [lrange $keys $first [expr {$first + 7}]] {dict get $groups $key}]]
-      set index [expr {$first / 8}]
+      lappend chunks [lrange $keys $first [expr {$first + 7}]]
+    }
+    # insert_buffer ignores the net name for a single load, so a last chunk of one load joins the chunk before.
+    if {[llength $chunks] > 1 && [llength [dict get $groups [lindex $chunks end 0]]] == 1 \
+        && [llength [lindex $chunks end]] == 1} {
+      set chunks [lreplace $chunks end-1 end [concat [lindex $chunks end-1] [lindex $chunks end]]]
+    }
+    set chunk_of [dict create]
+    foreach chunk $chunks {
+      foreach key $chunk {
+        dict set chunk_of $key [lsearch -exact $chunks $chunk]
+      }
+    }
+    for {set index 0} {$index < [llength $chunks]} {incr index} {
+      set loads [concat {*}[lmap key [lindex $chunks $index] {dict get $groups $key}]]
       set buffer [sta::sta_to_db_inst [insert_buffer -net $net_name -load_pins [timing_pins $net_name $loads] \
         -buffer_cell sg13g2_buf_16 -buffer_name ${prefix}_drive_$index -net_name ${prefix}_drive_$index]]
       place_clock_cell $buffer [expr {$x + 14.0}] [expr {$y + $index * $row_height}]
@@ -135,7 +149,7 @@ proc add_taps {driver net_name iterms regions prefix} {
   set count 0
   dict for {group loads} $groups {
     lassign $group region kind
-    set drive_net [lindex $drive_nets [expr {$count / 8}]]
+    set drive_net [lindex $drive_nets [expr {[info exists chunk_of] ? [dict get $chunk_of $group] : 0}]]
     set tap [sta::sta_to_db_inst [insert_buffer -net $drive_net -load_pins [timing_pins $drive_net $loads] \
       -buffer_cell sg13g2_buf_8 -buffer_name ${prefix}_tap_${region}_$kind -net_name ${prefix}_tap_${region}_$kind]]
     place_clock_cell $tap $x [expr {$y + $offset * $row_height}]
