@@ -309,14 +309,15 @@ proc first_stage {inst clock} {
   return [expr {$foreign && $loads eq "D"}]
 }
 
-# Spare flops (spare_*) have their clock tied and belong to no chain.
+# Spare flops belong to no chain.
+source $project/signoff/scripts/spare.tcl
 set scan_flops 0
 set spare_flops 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
     continue
   }
-  if {[string match spare_* [$inst getName]]} {
+  if {[is_spare $inst]} {
     incr spare_flops
   } else {
     incr scan_flops

@@ -98,7 +98,8 @@ cell-report:
 # Each target plants one fault in a copy of the check's input and passes only when the check fails on it
 # for that fault.
 check-selftest: check-gated-share-bad check-power-ratio-bad check-clock-tree-bad check-tm2-spacing-bad \
-	check-xprop-reset-bad check-scan-shift-bad check-antenna-strict-bad check-fill-timing-bad check-density-bad
+	check-xprop-reset-bad check-scan-shift-bad check-antenna-strict-bad check-fill-timing-bad check-density-bad \
+	check-fill-timing-shift-bad check-spare-in-use-bad
 
 check-gated-share-bad:
 	mkdir -p $(CHECK_BAD)
@@ -182,3 +183,43 @@ check-density-bad:
 	! $(KLAYOUT_PYTHON) $(CHECK_SCRIPTS)/density_table.py $(CHECK_RESULTS)/6_2_fill_cell.gds --top $(CHECK_TOP) \
 		--work $(CHECK_BAD)/density --threads 3 > $(CHECK_BAD)/density.log
 	grep "^CHECK FAIL density: Activ: the deck reports AFil.g x1" $(CHECK_BAD)/density.log
+
+.PHONY: check-fill-timing-shift-bad check-spare-in-use-bad
+
+# Fill along the scan-enable net nearest its capacitance limit in shift. scan_en is a constant in func, where the
+# net's capacitance is not checked, so only the shift mode misses. OpenSTA checks the slew at its loads in both
+# modes, so the fill has a bar on one side only, which takes the net over its capacitance limit and leaves the
+# slew at its loads under theirs. Bars on both sides put r27's net 0.11 pF over and its loads' slew 0.08 ns over.
+check-fill-timing-shift-bad:
+	rm -rf $(CHECK_BAD)/scan_enable_fill
+	mkdir -p $(CHECK_BAD)/scan_enable_fill
+	CHECK_DESIGN=$(FILL_DESIGN) CHECK_SPEF=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef CHECK_SDC=constraints/shift.sdc \
+		CHECK_PORT=scan_en $(OPENROAD_SCRIPT) $(CHECK_SCRIPTS)/find_tree_net.tcl > $(CHECK_BAD)/scan_enable_net.log
+	CHECK_DESIGN=$(FILL_DESIGN) CHECK_OUTPUT=$(CHECK_BAD)/scan_enable_fill/6_final.odb CHECK_FILL_BARS=1 \
+		CHECK_FILL_NETS="$$(awk '/^NET / {print $$2}' $(CHECK_BAD)/scan_enable_net.log)" \
+		$(OPENROAD_SCRIPT) $(CHECK_SCRIPTS)/make_clock_fill.tcl > $(CHECK_BAD)/scan_enable_fill.log
+	ln -s $(abspath $(dir $(FILL_DESIGN)))/1_2_yosys.v $(CHECK_BAD)/scan_enable_fill/
+	! CHECK_WORK=$(CHECK_BAD)/scan_enable_fill $(CHECK_SCRIPTS)/fill_timing.sh \
+		$(CHECK_BAD)/scan_enable_fill/6_final.odb $(SIGNOFF_SPEF) > $(CHECK_BAD)/fill_timing_shift.log
+	grep "^MISS capacitance slack shift -[0-9.]* pF with fill" $(CHECK_BAD)/fill_timing_shift.log
+	! grep "^MISS .* func " $(CHECK_BAD)/fill_timing_shift.log
+
+# A spare flop wired in as a copy of its nearest flop counts as a logic flop, so it is missing from every chain
+# and the gated share counts one flop more and one spare less than on the unchanged netlist.
+check-spare-in-use-bad:
+	mkdir -p $(CHECK_BAD)
+	CHECK_DESIGN=$(CHECK_RESULTS)/6_final.odb CHECK_TOP=$(CHECK_TOP) CHECK_OUTPUT=$(CHECK_BAD)/spare_in_use \
+		$(OPENROAD_SCRIPT) $(CHECK_SCRIPTS)/make_spare_in_use.tcl > $(CHECK_BAD)/spare_in_use.log
+	! PLACED_ODB=$(CHECK_BAD)/spare_in_use.odb $(OPENROAD_SCRIPT) flow/check_floorplan.tcl \
+		> $(CHECK_BAD)/spare_floorplan.log
+	grep "^FAIL every scan flop is in a chain" $(CHECK_BAD)/spare_floorplan.log
+	awk '/^FAIL every scan flop is in a chain/ {split($$0, count, /[^0-9]+/); found = count[3] - count[2] == 1} \
+		END {exit !found}' $(CHECK_BAD)/spare_floorplan.log
+	CHECK_DESIGN=$(CHECK_RESULTS)/6_final.odb CHECK_TOP=$(CHECK_TOP) CHECK_OUTPUT=$(CHECK_BAD)/spare_unused.v \
+		$(OPENROAD_SCRIPT) $(CHECK_SCRIPTS)/write_netlist.tcl > $(CHECK_BAD)/spare_unused.log
+	$(CHECK_SCRIPTS)/gated_share.sh $(CHECK_BAD)/spare_unused.v $(CHECK_TOP) > $(CHECK_BAD)/gated_share_unused.log
+	$(CHECK_SCRIPTS)/gated_share.sh $(CHECK_BAD)/spare_in_use.v $(CHECK_TOP) > $(CHECK_BAD)/gated_share_in_use.log
+	grep -h "^flip-flops:" $(CHECK_BAD)/gated_share_unused.log $(CHECK_BAD)/gated_share_in_use.log
+	awk '/^flip-flops:/ {gsub(/,/, ""); flops[++runs] = $$2; spares[runs] = $$5} \
+		END {exit !(runs == 2 && flops[2] == flops[1] + 1 && spares[2] == spares[1] - 1)}' \
+		$(CHECK_BAD)/gated_share_unused.log $(CHECK_BAD)/gated_share_in_use.log

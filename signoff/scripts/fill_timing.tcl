@@ -1,10 +1,11 @@
 set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
 set libraries $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set bank_macro $::env(REDWING_BANK_MACRO)
 set corner_files [dict create \
-  slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C} \
-  fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C} \
-  typ {sg13g2_stdcell_typ_1p20V_25C RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C}]
+  slow [list sg13g2_stdcell_slow_1p08V_125C ${bank_macro}_slow_1p08V_125C] \
+  fast [list sg13g2_stdcell_fast_1p32V_m40C ${bank_macro}_fast_1p32V_m55C] \
+  typ [list sg13g2_stdcell_typ_1p20V_25C ${bank_macro}_typ_1p20V_25C]]
 
 # DESIGN AT ONE CORNER AND MODE
 lassign [dict get $corner_files $corner] cells sram
@@ -27,16 +28,15 @@ puts [format "ELECTRICAL %s %s capacitance_slack_pf %.5f slew_slack_ns %.4f" $co
   [sta::max_capacitance_check_slack] [sta::max_slew_check_slack]]
 
 # CLOCK-PIN SLEW
-# Register and SRAM clock pins, as the typical-corner limit reads them.
+# Register and SRAM clock pins, as the typical-corner limit reads them. The SRAM models have clock-to-output
+# arcs, so all_registers returns their clock pins too.
 set worst 0.0
 set worst_pin ""
-set pins [all_registers -clock_pins]
-foreach macro [get_cells -hierarchical *u_macro] {
-  foreach name {A_CLK B_CLK} {
-    lappend pins [get_pins [get_full_name $macro]/$name]
+set macro_pins 0
+foreach pin [all_registers -clock_pins] {
+  if {[get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]] eq $bank_macro} {
+    incr macro_pins
   }
-}
-foreach pin $pins {
   foreach edge {rise fall} {
     set slew [get_property $pin slew_max_$edge]
     if {$slew > $worst} {
@@ -44,5 +44,9 @@ foreach pin $pins {
       set worst_pin [get_full_name $pin]
     }
   }
+}
+if {$macro_pins == 0} {
+  puts "no SRAM clock pin among the register clock pins"
+  exit 1
 }
 puts [format "PINSLEW %s %s %.4f at %s" $corner $mode $worst $worst_pin]

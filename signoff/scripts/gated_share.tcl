@@ -6,6 +6,7 @@ proc fail {reason} {
 }
 
 source [file join [file dirname [info script]] read_design.tcl]
+source [file join [file dirname [info script]] spare.tcl]
 
 # CLOCK GATE CELLS
 # OpenSTA does not say which cells are integrated clock gates, so they are taken from Liberty.
@@ -25,7 +26,7 @@ if {[llength $gate_cells] == 0} {
 puts "clock gate cells: $gate_cells"
 
 # CLOCK SOURCE OF EVERY FLOP
-# Spare flops (spare_*) have their clock tied low and are counted apart.
+# Spare flops are counted apart.
 set flops 0
 set gated 0
 set spares 0
@@ -36,7 +37,7 @@ foreach clock_pin [all_registers -edge_triggered -clock_pins] {
   if {[get_property [get_property [get_lib_cells -of_objects $register] library] filename] ne $liberty} {
     continue
   }
-  if {[string match spare_* [get_full_name $register]]} {
+  if {[is_spare [sta::sta_to_db_inst $register]]} {
     incr spares
     continue
   }

@@ -3,7 +3,33 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 
-# Fill hugging every clock wire: a 0.5 um bar on each side at 0.21 um, and a plate on the layers above and below.
+# NETS TO FILL
+# The clock nets, or the nets named in CHECK_FILL_NETS.
+set nets {}
+if {[info exists ::env(CHECK_FILL_NETS)]} {
+  foreach name $::env(CHECK_FILL_NETS) {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      puts "no net $name"
+      exit 1
+    }
+    lappend nets $net
+  }
+} else {
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend nets $net
+    }
+  }
+}
+if {[llength $nets] == 0} {
+  puts "no net to fill"
+  exit 1
+}
+
+# Fill hugging every wire of those nets: a 0.5 um bar on each side at 0.21 um, and a plate on the layers above and
+# below. CHECK_FILL_BARS=1 keeps the bar above or to the right only, and 0 leaves both out.
+set bars [expr {[info exists ::env(CHECK_FILL_BARS)] ? $::env(CHECK_FILL_BARS) : 2}]
 set dbu [$block getDbUnitsPerMicron]
 set gap [expr {round(0.21 * $dbu)}]
 set bar [expr {round(0.5 * $dbu)}]
@@ -11,8 +37,8 @@ set path_iterator [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 set count 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+foreach net $nets {
+  if {[$net getWire] eq "NULL"} {
     continue
   }
   $path_iterator begin [$net getWire]
@@ -32,7 +58,7 @@ foreach net [$block getNets] {
         set sides [list [list [expr {$x1 + $gap}] $y0 [expr {$x1 + $gap + $bar}] $y1] \
           [list [expr {$x0 - $gap - $bar}] $y0 [expr {$x0 - $gap}] $y1]]
       }
-      foreach side $sides {
+      foreach side [lrange $sides 0 [expr {$bars - 1}]] {
         odb::dbFill_create $block 0 0 [$shape getTechLayer] {*}$side
         incr count
       }
@@ -45,5 +71,5 @@ foreach net [$block getNets] {
     }
   }
 }
-puts "FILL $count shapes added along clock wires"
+puts "FILL $count shapes added along [llength $nets] nets"
 write_db $::env(CHECK_OUTPUT)

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] read_design.tcl]
+source [file join [file dirname [info script]] spare.tcl]
 
 set block [ord::get_db_block]
 
@@ -96,14 +97,14 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
   incr chained $length
 }
 
-# Spare flops (spare_*) belong to no chain.
+# Spare flops belong to no chain.
 set flops 0
 set spares 0
 foreach cell [all_registers -edge_triggered -cells] {
   if {[get_property [get_property [get_lib_cells -of_objects $cell] library] filename] ne $liberty} {
     continue
   }
-  if {[string match spare_* [get_full_name $cell]]} {
+  if {[is_spare [sta::sta_to_db_inst $cell]]} {
     incr spares
   } else {
     incr flops
