@@ -12,7 +12,8 @@ BUILD := build
 export REDWING_DESIGN_JSON := design.json
 export REDWING_BANK_MACRO := RM_IHPSG13_2P_512x32_c2_bm_bist
 export REDWING_VERILOG_DEFINES :=
-unexport REDWING_GRADE REDWING_CLK_PERIOD REDWING_CLK_SETUP_UNCERTAINTY
+unexport REDWING_GRADE REDWING_CLK_PERIOD REDWING_CLK_SETUP_UNCERTAINTY FILL_CRITICAL_SLACK FILL_CRITICAL_NETS \
+  GRT_METAL3_ADJUSTMENT
 else ifeq ($(GRADE),7ns)
 SIGNOFF_NAME := redwing_nufft_7ns
 BUILD := build/7ns
@@ -22,6 +23,8 @@ export REDWING_VERILOG_DEFINES := -DREDWING_BANK_HALVES
 export REDWING_GRADE := 7ns
 export REDWING_CLK_PERIOD := 7.0
 export REDWING_CLK_SETUP_UNCERTAINTY := 0.21
+export FILL_CRITICAL_SLACK := 0.4
+export GRT_METAL3_ADJUSTMENT := 0.4
 else
 $(error GRADE is 8ns or 7ns)
 endif
@@ -30,13 +33,18 @@ CONFIG := $(SIGNOFF_CONFIG)
 PYTHON ?= python3
 CORES ?= 8
 
-.PHONY: test function model-test cases early signoff clean
+.PHONY: test function function-derivative model-test cases early signoff clean
 
 # CI
-test: function model-test place early floorplan-check floorplan-check-bad
+test: function function-derivative model-test place early floorplan-check floorplan-check-bad
 
 function:
 	signoff run $(CONFIG) -j $(CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+# The derivative's RTL (the bank halves) with its own design JSON, clk at 7.0 ns; mutants run on the block's RTL.
+function-derivative:
+	signoff run signoff/redwing_nufft_7ns.toml -j $(CORES) --only lock,design,bench,coverage \
+		--out build/7ns/signoff/function
 
 model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py

@@ -5,6 +5,7 @@ Redwing-NUFFT
    :maxdepth: 2
 
    specification
+   derivative
    interface
    arithmetic
    design_review

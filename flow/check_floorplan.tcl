@@ -56,8 +56,13 @@ regexp {set first_macro_area \[expr \{([^\}]+)\}\]} $outline -> first_macro_expr
 set first_macro_area [expr $first_macro_expression]
 set start [expr {($first_cell_area + $first_macro_area) / $core_area}]
 check [expr {abs($start - 0.54) < 0.005}] [format "starting utilization %.1f%% of the core, 54%% planned" [expr {100 * $start}]]
+# The standard cells may take at most what 65% of the core leaves beside the first netlist's eight macros, so the
+# derivative's larger macros do not count against its cells.
 set utilization [expr {$cell_area / $core_area}]
-check [expr {$utilization <= 0.65}] [format "placed utilization %.1f%%, at most 65%%" [expr {100 * $utilization}]]
+set cell_share [expr {($cell_area - $macro_area) / $core_area}]
+set cell_bound [expr {0.65 - $first_macro_area / $core_area}]
+check [expr {$cell_share <= $cell_bound}] [format "placed utilization %.1f%%, standard cells %.1f%% of the core, at most %.1f%%" \
+  [expr {100 * $utilization}] [expr {100 * $cell_share}] [expr {100 * $cell_bound}]]
 
 # BANK MACROS
 # A bank is one macro, or in the 7.0 ns derivative a lower half facing down onto its band and an upper half

@@ -20,17 +20,35 @@ set channel_y [expr {([lindex $row_tops [expr {$middle - 1}]] + [lindex $row_bot
 set gap_x [expr {([lindex $column_rights 0] + [lindex $column_lefts end]) / 2.0}]
 set west_x [expr {($core_x0 + [lindex $column_lefts 0]) / 2.0}]
 
-# The regions are the west column, each macro column and the east column, cut at the height of each band.
+# The tap regions are the halves of the west column, of each macro column's bands and of the east column. With
+# two bands in each half (the derivative's bank halves) a tap region takes the mean height of both: a region
+# for each band doubled the taps of every gate, and the east gate then drove two drive buffers at 0.23 ns of
+# slew. Leaf gates are still split at every band (leaf_regions), since a capture gate whose flops lay in two
+# bands of one tap region stood between them on a macro and was legalized away from its flops.
 set region_x [list $west_x {*}[lmap left $column_lefts right $column_rights {expr {($left + $right) / 2.0}}] \
   [expr {([lindex $column_rights end] + $core_x1) / 2.0}]]
-set region_y {}
+set band_y {}
+set bands_below {}
+set bands_above {}
 for {set row 0} {$row < [llength $row_bottoms]} {incr row 2} {
-  lappend region_y [expr {([lindex $row_tops $row] + [lindex $row_bottoms [expr {$row + 1}]]) / 2.0}]
+  set y [expr {([lindex $row_tops $row] + [lindex $row_bottoms [expr {$row + 1}]]) / 2.0}]
+  lappend band_y $y
+  if {$y < $channel_y} {
+    lappend bands_below $y
+  } else {
+    lappend bands_above $y
+  }
 }
+set region_y [list [expr {[tcl::mathop::+ {*}$bands_below] / [llength $bands_below]}] \
+  [expr {[tcl::mathop::+ {*}$bands_above] / [llength $bands_above]}]]
 set regions {}
+set leaf_regions {}
 foreach x $region_x {
   foreach y $region_y {
     lappend regions [list $x $y]
+  }
+  foreach y $band_y {
+    lappend leaf_regions [list $x $y]
   }
 }
 
@@ -102,6 +120,8 @@ proc timing_pins {net_name iterms} {
 }
 
 # REGION TAPS
+# Taps stand in rows above and below their driver, eight on each side so that they stay within the 80 um channel,
+# and further taps start another stack 8 um to the west.
 # A tap buffer beside its driver (a trunk buffer or a branch gate) takes the loads of one kind in one region, so
 # that the tree builder spans one region at a time. Registers, clock gates and macros get taps of their own, so
 # that each can be delayed apart once the tree is built. Taps are a size that the tree builder does not use,
@@ -152,8 +172,11 @@ proc add_taps {driver net_name iterms regions prefix} {
     set drive_net [lindex $drive_nets [expr {[info exists chunk_of] ? [dict get $chunk_of $group] : 0}]]
     set tap [sta::sta_to_db_inst [insert_buffer -net $drive_net -load_pins [timing_pins $drive_net $loads] \
       -buffer_cell sg13g2_buf_8 -buffer_name ${prefix}_tap_${region}_$kind -net_name ${prefix}_tap_${region}_$kind]]
-    place_clock_cell $tap $x [expr {$y + $offset * $row_height}]
+    place_clock_cell $tap [expr {$x - ($count / 16) * 8.0}] [expr {$y + $offset * $row_height}]
     set offset [expr {$offset > 0 ? -$offset : 1 - $offset}]
+    if {$offset > 8} {
+      set offset 1
+    }
     lappend tap_nets [[[$tap findITerm X] getNet] getName]
     incr count
   }
@@ -226,7 +249,7 @@ foreach gate $leaf_gates {
   set gate_net [[$gate findITerm GCLK] getNet]
   set by_region [dict create]
   foreach iterm [load_pins $gate_net] {
-    dict lappend by_region [nearest [centroid [list $iterm]] $regions] $iterm
+    dict lappend by_region [nearest [centroid [list $iterm]] $leaf_regions] $iterm
   }
   set groups [dict create]
   dict for {region loads} $by_region {

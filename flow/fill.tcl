@@ -10,6 +10,14 @@ set clock_gap 1.5
 set clock_side_gap 0.5
 set pin_gap 2.0
 
+# Nets listed in FILL_CRITICAL_NETS (the nets of critical paths, fill_critical.tcl) get the clock's keep-outs.
+set critical_nets {}
+if {[info exists ::env(FILL_CRITICAL_NETS)] && $::env(FILL_CRITICAL_NETS) ne ""} {
+  set critical_file [open $::env(FILL_CRITICAL_NETS)]
+  set critical_nets [split [string trim [read $critical_file]] "\n"]
+  close $critical_file
+}
+
 proc fill_neighbours {layer} {
   set index [lsearch $::fill_layers $layer]
   if {$index < 0} {
@@ -50,8 +58,15 @@ proc metal_fill {} {
   set path_iterator [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
+  array set critical {}
+  foreach name $::critical_nets {
+    set critical([string map {\\ {}} $name]) 1
+  }
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[$net getSigType] ne "CLOCK" && ![info exists critical([string map {\\ {}} [$net getName]])]} {
       continue
     }
     $path_iterator begin [$net getWire]

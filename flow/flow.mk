@@ -11,9 +11,9 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 
 ORFS_ECO = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS))
 
-.PHONY: synth floorplan place cts route final gds eco floorplan-check flow-home
+.PHONY: synth floorplan place cts grt route final gds eco floorplan-check flow-home
 
-synth floorplan place cts route gds: flow-home
+synth floorplan place cts grt route gds: flow-home
 	$(ORFS) $@
 
 final: flow-home
@@ -34,16 +34,22 @@ final: flow-home
 # fill (Activ and GatPoly, outside every cell) is added to the GDS alone.
 ECO_ROUNDS = 4
 
+# FILL_CRITICAL_SLACK, when set (the 7.0 ns derivative), keeps the fill further from the nets of func setup paths
+# under that slack before fill (flow/fill_critical.tcl, flow/fill.tcl). Every round's refill takes the same list.
+ifneq ($(FILL_CRITICAL_SLACK),)
+export FILL_CRITICAL_NETS = $(ECO_WORK)/critical_nets
+endif
+
 # The stage runs again only when the content of its inputs changes: the routed database, the SDC files and
 # the scripts.
 ECO_INPUTS = $(FLOW_PROJECT)/flow/eco.tcl $(FLOW_PROJECT)/flow/layer_rc.tcl $(FLOW_PROJECT)/constraints/func.sdc \
 	$(FLOW_PROJECT)/constraints/shift.sdc $(FLOW_RESULTS)/6_final.odb $(FLOW_PROJECT)/flow/fill.tcl \
 	$(FLOW_PROJECT)/flow/fill.json $(FLOW_PROJECT)/flow/fill_block.tcl $(FLOW_PROJECT)/flow/gds_fill_cell.py \
-	$(FLOW_PROJECT)/flow/fill_feol.py
+	$(FLOW_PROJECT)/flow/fill_feol.py $(FLOW_PROJECT)/flow/fill_critical.tcl
 FLOW_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 eco: gds
-	@key=$$(echo $(ECO_ROUNDS) | cat - $(ECO_INPUTS) | sha256sum | cut -d' ' -f1); \
+	@key=$$(echo $(ECO_ROUNDS) $(FILL_CRITICAL_SLACK) | cat - $(ECO_INPUTS) | sha256sum | cut -d' ' -f1); \
 	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/inputs.sha256 2>/dev/null)" = "$$key" ]; then \
 	  echo "eco: inputs unchanged, $(ECO_RESULTS) kept"; \
 	else \
@@ -54,6 +60,15 @@ eco: gds
 eco-run:
 	rm -rf $(ECO_RESULTS) $(ECO_WORK)
 	mkdir -p $(ECO_RESULTS) $(ECO_WORK)/round0
+	if [ -n "$(FILL_CRITICAL_SLACK)" ]; then \
+	  signoff run $(CONFIG) -j 8 --only parasitics -D results=$(FLOW_RESULTS) --out $(ECO_WORK)/round0/parasitics \
+	    > $(ECO_WORK)/round0/parasitics.log 2>&1; \
+	  test -s $(ECO_WORK)/round0/parasitics/parasitics/slow_1p08V_125C.spef || { echo "no sign-off SPEF before fill"; exit 1; }; \
+	  FILL_INPUT=$(FLOW_RESULTS)/6_final.odb FILL_CRITICAL_SPEF=$(ECO_WORK)/round0/parasitics/parasitics/slow_1p08V_125C.spef \
+	    FILL_CRITICAL_SDC=$(FLOW_PROJECT)/constraints/func.sdc openroad -exit -no_splash -no_init \
+	    $(FLOW_PROJECT)/flow/fill_critical.tcl > $(ECO_WORK)/round0/critical.log 2>&1 || exit 1; \
+	  tail -n 1 $(ECO_WORK)/round0/critical.log; \
+	fi
 	FILL_INPUT=$(FLOW_RESULTS)/6_final.odb FILL_OUTPUT=$(ECO_WORK)/round0/6_final.odb \
 		FILL_REPORT=$(ECO_WORK)/round0/fill.tsv openroad -exit -no_splash -no_init $(FLOW_PROJECT)/flow/fill_block.tcl \
 		> $(ECO_WORK)/round0/fill.log 2>&1

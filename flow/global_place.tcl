@@ -1,3 +1,6 @@
+# CAPTURE REGISTERS
+source [file join $::env(FLOW_DIR) capture_place.tcl]
+
 # CHAINS, SPARES AND TIES
 # Chains are stitched first, so that the spare flops stay out of them, and ties are shared next, so that the
 # spares' inputs share ties too.

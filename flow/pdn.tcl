@@ -10,23 +10,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # STRAP PAIRS IN THE COLUMN GAP
 # The rows between the two macro columns are reached only by a TopMetal1 pair that lies inside the gap, so the
-# pitch is set from the gap's centre.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-set left_edges {}
-set right_edges {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend left_edges [expr {[[$inst getBBox] xMin] / double($dbu)}]
-    lappend right_edges [expr {[[$inst getBBox] xMax] / double($dbu)}]
-  }
-}
-set gap_center [expr {([tcl::mathfunc::min {*}$right_edges] + [tcl::mathfunc::max {*}$left_edges]) / 2.0}]
+# pitch is set from the gap's centre. The straps are the block's supply pins, so they stay where the first
+# floorplan put them, with the gap's centre 1,079.17 um from the core edge. The derivative's gap centre lies
+# 4.86 um east of that, and its pair stays well inside the 100 um gap.
 set strap_pitch 75.6
 set strap_width 5.0
 set strap_spacing 5.0
-set strap_offset [expr {fmod($gap_center - $core_x0 - $strap_width - $strap_spacing / 2.0, $strap_pitch)}]
+set strap_offset [expr {fmod(1079.17 - $strap_width - $strap_spacing / 2.0, $strap_pitch)}]
 
 # CORE GRID
 # TopMetal2 belongs to the chip, so the ring and the block pins stay on Metal5 and TopMetal1. The Metal5 straps

@@ -260,6 +260,66 @@ foreach margin {0.12 0.05 0.0 0.0} {
   puts [format "tree balance pass %d: %d delay cells, clk sinks from %.3f to %.3f ns" $pass \
     [expr {$::delay_cells - $before}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
+
+# OVERSHOOT
+# A delay cell loads its driver and gives more or less than its step, so the last pass can leave sinks after the
+# latest sink that the balance started from (0.04 ns in the derivative's first tree). The delay cell nearest to
+# each such sink is taken out again, until none is later.
+proc remove_delay_cell {inst} {
+  set input [$inst findITerm A]
+  set input_net [$input getNet]
+  set output_net [[output_iterm $inst] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  $input disconnect
+  [output_iterm $inst] disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
+set trimmed 0
+for {set round 0} {$round < 8} {incr round} {
+  set late {}
+  dict for {iterm arrival} [clock_arrivals] {
+    if {$arrival > $latest + 0.002} {
+      lappend late $iterm
+    }
+  }
+  if {[llength $late] == 0} {
+    break
+  }
+  set nearest {}
+  foreach iterm [by_name $late] {
+    set net [$iterm getNet]
+    while {[set inst [net_driver $net]] ne "" && ![string match clock_delay* [$inst getName]]} {
+      set input [clock_input $inst]
+      if {$input eq "NULL" || [set net [$input getNet]] eq "NULL"} {
+        set inst ""
+        break
+      }
+    }
+    if {$inst ne "" && $inst ni $nearest} {
+      lappend nearest $inst
+    }
+  }
+  if {[llength $nearest] == 0} {
+    break
+  }
+  foreach inst $nearest {
+    remove_delay_cell $inst
+    incr trimmed
+  }
+  estimate_parasitics -placement
+}
+if {$trimmed > 0} {
+  set values [dict values [clock_arrivals]]
+  puts [format "tree balance: %d delay cells taken out again, clk sinks from %.3f to %.3f ns" $trimmed \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
 global_connect
 
 # SCAN CHAINS ALONG THE TREE

@@ -215,10 +215,13 @@ Open:
     check (`make check-density`), which runs the same deck and judges every
     layer but TopMetal2, stands in.
 - Sign-off's `antenna` check reads the final database, whose antenna rules
-  the flow has scaled to 95% of the kit's, so it judged r25 at 95%. The
-  project's `antenna_strict` check counts the kit's limits on the GDS.
-- The worst clock-pin slew is 126.6 ps at typical (limit 150 ps), just under
-  the ECO's 130 ps trigger, and 131.9 ps with the fill extracted as ground.
+  the flow has scaled to 95% of the kit's, so it judges every layout from
+  r23 on (r27 among them) at 95% of the kit's ratios. The project's
+  `antenna_strict` check counts the kit's limits on the GDS (r27: no gate
+  over them).
+- The worst clock-pin slew is 104.8 ps at typical (limit 150 ps) and
+  106.0 ps with the fill extracted as ground (r27), 25 ps under the ECO's
+  130 ps trigger. r25 had read 126.6 ps and 131.9 ps.
 - The ECO's clock-pin slew repair puts one `sg13g2_buf_4` on each slow net.
   In r15 that left SRAM clock pins at up to 0.232 ns at typical, and each
   round added a stage. The tree now keeps those pins fast (in r23 no SRAM
@@ -238,8 +241,8 @@ Open:
   dispersion lanes, which `LANES` = 1 never uses.
 - Release 1.2 has no fill. From r25 on the block is filled, and the kit's
   density deck passes every layer but TopMetal2 on the block alone
-  (`make check-density`). Activ has the least margin (35.95% against 35%),
-  since it can be filled only outside the cells.
+  (`make check-density`). Activ has the least margin (35.98% against 35%
+  in r27, 35.95% in r25), since it can be filled only outside the cells.
 - The fill's effect on timing is bounded with grounded fill; no extraction
   here treats it as floating. The hand-off SPEF and models are sign-off's,
   without the fill.
