@@ -151,3 +151,60 @@ band-to-column transport in one registered cycle.
        ``scan_en`` falls. ``func`` holds ``scan_en`` at 0, and ``shift``
        times it with its 10 ns input budget, which covers the capture.
      - ``shift`` mode at sign-off
+
+Review of the 7.0 ns grade
+--------------------------
+
+The 7.0 ns grade was first planned on the 1.4 layout with its own memories.
+One reading of that plan against the limits and the specification's budgets
+found four faults (G1 to G4), and the grade is built as a derivative on
+256x32 two-port macros (The 7.0 ns derivative).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The 512x32 macro's read path can't close at 7.0 ns within the skew
+       limit: 7.00 - 0.21 - 7.04 = -0.25 ns before the early tap, and the
+       tap that pays for it (about 0.5 ns) takes ``clk`` skew to about
+       0.7 ns, since the SRAM clock pins count in the skew.
+     - High
+     - Each bank is two ``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros, with
+       about 0.9 ns left before any tap.
+     - The SRAM rows of ``runs/r27_at_7ns.rst`` (512x32: -0.728 ns on r27's
+       paths, 256x32: +0.388 ns), and the derivative's sign-off
+   * - G2
+     - At 7.0 ns the ``bin_ready`` path from the pin has 2.79 ns and ends on
+       clock-gate enables whose clocks lead the mean arrival by one gate
+       delay. A registered ``bin_ready`` would lose or repeat a pair.
+     - High
+     - The path stays combinational. It may move off the gate enables onto
+       enable multiplexers at the output flops.
+     - The locked bench's ``ready`` run with the derivative's design JSON
+       (``make function-derivative``), and the port's slack in the
+       derivative's sign-off
+   * - G3
+     - The goals contradicted each other: an area bound of 5% over r27
+       against every 1.4 target held, no thinning of fill against keep-outs
+       along critical wires, and margins with no figure.
+     - Medium
+     - The 8.0 ns block's r27 figures are held within the record's 2%.
+       Thinning means a layer's global density or lowest window under the
+       kit's bound.
+     - The 8.0 ns block's sign-off record check at the release, and the
+       derivative's density check
+   * - G4
+     - ``signoff run --release`` judges ``runs/signoff.csv``, and a grade
+       judged against the 8.0 ns rows would fail on period, window and
+       slacks.
+     - Medium
+     - Each configuration has its own name, its own rows in the record and
+       its own design JSON with its own ``clk`` period.
+     - ``runs/signoff.csv`` with rows of both names, and ``signoff run
+       --release`` in both configurations

@@ -4,7 +4,7 @@ set views $::env(VIEWS_DIR)
 set work $::env(READBACK_DIR)
 set signoff $::env(VIEWS_SIGNOFF)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$::env(REDWING_BANK_MACRO)
 set top redwing_nufft
 set failures 0
 
