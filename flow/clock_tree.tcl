@@ -23,16 +23,14 @@ set west_x [expr {($core_x0 + [lindex $column_lefts 0]) / 2.0}]
 # The tap regions are the halves of the west column, of each macro column's bands and of the east column. With
 # two bands in each half (the derivative's bank halves) a tap region takes the mean height of both: a region
 # for each band doubled the taps of every gate, and the east gate then drove two drive buffers at 0.23 ns of
-# slew. Leaf gates are still split at every band (leaf_regions), since a capture gate whose flops lay in two
-# bands of one tap region stood between them on a macro and was legalized away from its flops.
+# slew. Leaf gates are split by the same regions: split at every band, the derivative had 415 clock gates
+# against the block's 295, and its tap trees grew two levels.
 set region_x [list $west_x {*}[lmap left $column_lefts right $column_rights {expr {($left + $right) / 2.0}}] \
   [expr {([lindex $column_rights end] + $core_x1) / 2.0}]]
-set band_y {}
 set bands_below {}
 set bands_above {}
 for {set row 0} {$row < [llength $row_bottoms]} {incr row 2} {
   set y [expr {([lindex $row_tops $row] + [lindex $row_bottoms [expr {$row + 1}]]) / 2.0}]
-  lappend band_y $y
   if {$y < $channel_y} {
     lappend bands_below $y
   } else {
@@ -42,13 +40,9 @@ for {set row 0} {$row < [llength $row_bottoms]} {incr row 2} {
 set region_y [list [expr {[tcl::mathop::+ {*}$bands_below] / [llength $bands_below]}] \
   [expr {[tcl::mathop::+ {*}$bands_above] / [llength $bands_above]}]]
 set regions {}
-set leaf_regions {}
 foreach x $region_x {
   foreach y $region_y {
     lappend regions [list $x $y]
-  }
-  foreach y $band_y {
-    lappend leaf_regions [list $x $y]
   }
 }
 
@@ -249,7 +243,7 @@ foreach gate $leaf_gates {
   set gate_net [[$gate findITerm GCLK] getNet]
   set by_region [dict create]
   foreach iterm [load_pins $gate_net] {
-    dict lappend by_region [nearest [centroid [list $iterm]] $leaf_regions] $iterm
+    dict lappend by_region [nearest [centroid [list $iterm]] $regions] $iterm
   }
   set groups [dict create]
   dict for {region loads} $by_region {
