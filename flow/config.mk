@@ -91,6 +91,12 @@ export CAP_MARGIN = 25
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+# The derivative's global route ended with overflow at the west macro column's edge, where the bands' read data
+# turns toward the lanes (r29: 71 of 1.8 million edges, at four places). It goes on to detailed routing, which
+# clears overflow of that size by search and repair, and sign-off's DRC judges the result.
+ifeq ($(GRT_ALLOW_CONGESTION),1)
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+endif
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_route.tcl
 
 # FINISH

@@ -550,7 +550,8 @@ foreach net [$block getNets] {
 }
 puts "eco: $touched nets to route again"
 write_touched $touched
-global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt \
+  {*}[expr {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
 if {$touched > 0} {
   set route_args [list -output_drc $reports/route_drc.rpt -output_maze $reports/maze.log -verbose 1]
   detailed_route {*}$route_args

@@ -4,7 +4,8 @@
 # resistance the tree was built for.
 # The derivative's bands are a third as tall as the block's, and its first global route overflowed
 # horizontally (161 edges, on Metal5 and Metal3) where the band routes leave the macro columns, so it keeps
-# less of Metal3 back (GRT_METAL3_ADJUSTMENT).
+# less of Metal3 back (GRT_METAL3_ADJUSTMENT: 0.4 left 37 edges, and 71 once the capture registers stood in
+# their bands, in r29).
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 [expr {[info exists ::env(GRT_METAL3_ADJUSTMENT)] ? $::env(GRT_METAL3_ADJUSTMENT) : 0.5}]
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
