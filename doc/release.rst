@@ -14,6 +14,22 @@ Release 1.4 is signed off. Sign-off gave SIGNOFF PASS with the filled
 layout, ``signoff run --release`` on the same layout gave SIGNOFF PASS, and
 every project check passed.
 
+Release 1.5, not yet made
+-------------------------
+
+Release 1.5 is to carry the 8.0 ns block and a 7.0 ns derivative on 256x32
+two-port macros in the same outline and pins (The 7.0 ns derivative). It has
+no tag yet.
+
+* The 8.0 ns block is rebuilt from the release 1.5 flow (r28, ``f39ab8b``)
+  with SIGNOFF PASS and every project check passing, those of ``364ced3``
+  among them, and its layout is release 1.4's bit for bit.
+* The derivative is not signed off. Its two runs so far (r29, r30) stopped
+  at global routing. At the tree stage it met 7.0 ns at the flow's estimate
+  (+0.04 ns), but its latest ``clk`` sink came at 2.636 ns against the
+  block's 2.460 ns, so its insertion delay would miss 2.7 ns, and its clock
+  nets detour round the macro rows that separate its bands.
+
 Changes from release 1.3
 ------------------------
 

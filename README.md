@@ -9,17 +9,35 @@ FFTs in place, and sends 1,024 log-magnitude bins (unsigned Q6.10) out two per
 cycle. Two sets of four two-port 512x32 SRAMs ping-pong between gridding and
 processing. Configuration is over AHB-Lite at 50 MHz.
 
-![Routed layout of run r27](runs/r27_routed.png)
+A 7.0 ns derivative (142.9 MHz) keeps the function, ports, pins and outline
+and builds each bank from two 256x32 two-port macros (`doc/derivative.rst`).
+`make signoff` builds the 8.0 ns block, the default; `make signoff GRADE=7ns`
+builds the derivative into `build/7ns/` with its own sign-off configuration,
+`signoff/redwing_nufft_7ns.toml`, and design JSON, `design_7ns.json`.
 
-**`make signoff` from an empty `build/` at commit `ff824a6` (run r27, record
-in `runs/r27_clean_run.rst`) gave SIGNOFF PASS with the filled layout, and
-every project check of that commit passed.** The figures below and
-`runs/signoff.csv` are r27's. `main` carries that flow from merge `438dded`
-on; later commits change records and documents only. Release 1.4 (tag
-`v1.4`, `doc/release.rst`) is r27's layout with its hand-off views, which
-passed their read-back, and `signoff run --release` passed on it (29
-passed). Release 1.3 (tag `v1.3`) is r25's layout at `51131b4`, the first
-filled one.
+![Routed layout of runs r27 and r28](runs/r27_routed.png)
+
+**8.0 ns block: `make signoff` from an empty `build/` at commit `f39ab8b`
+(run r28, record in `runs/r28_clean_run.rst`) gave SIGNOFF PASS with the
+filled layout, and every project check passed, those of `364ced3` among
+them.** r28's layout is bit for bit r27's (commit `ff824a6`, release 1.4), so
+its figures below and the `redwing_nufft` rows of `runs/signoff.csv` are
+r27's and r28's alike. Release 1.4 (tag `v1.4`, `doc/release.rst`) is r27's
+layout with its hand-off views, which passed their read-back, and `signoff run
+--release` passed on it (29 passed). Release 1.3 (tag `v1.3`) is r25's layout
+at `51131b4`, the first filled one.
+
+**7.0 ns derivative: not signed off.** Two runs of `make signoff GRADE=7ns`
+stopped at global routing: r29 (`f75b09d`) with 71 overflowing edges at the
+west macro column's edge, and r30 (`739f23d`) without overflow but with
+clock nets that detour round the macro rows, hold misses down to -1.869 ns
+in the stage's repair and an OpenROAD error in its incremental routing
+(records `runs/r29_derivative_first.rst`, `runs/r30_derivative_second.rst`).
+At the tree stage the derivative met 7.0 ns at the flow's estimate
+(+0.04 ns), and its SRAM read paths were not among the worst, but its latest
+`clk` sink came at 2.636 ns, 0.18 ns after the block's, so its insertion
+delay would miss 2.7 ns. Its design, bench and coverage pass at 7.0 ns
+(`make function-derivative`, latency 7,764 and processing 7,778 cycles).
 
 r27 holds the function of release 1.3 in 6.5% less standard-cell area (fill,
 decap, tap and spares aside) and 6.2% less sustained cell power (34.36 to
@@ -56,36 +74,39 @@ checks.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`),
-on the RTL of commit `fe94236`, which has not changed since. r27 is the run
-of commit `ff824a6`. Sign-off times the layout without its fill; the figures
+Figures of the 8.0 ns block come from the runs named in the last column
+(records in `runs/`), on the RTL of commit `fe94236`, whose gates have not
+changed since (later RTL commits add the derivative's bank halves behind a
+define and correct a comment). r27 is the run of commit `ff824a6`, and r28,
+of commit `f39ab8b`, made the same layout bit for bit and the same sign-off
+figures. Sign-off times the layout without its fill; the figures
 marked "with fill" are the project's `fill_timing` check, which extracts the
 fill as ground.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` | 8.0 ns, setup at 1.08 V 125 C with 5% OCV | met at sign-off, +0.243 ns worst (`func`, slow); +0.053 ns with fill | r27 |
-| Fabric clock `hclk` | 20.0 ns | met at sign-off and with fill | r27 |
-| Scan shift and capture | 40 ns | met at sign-off (`shift`, slow: +10.25 ns; +8.78 ns with fill) | r27 |
-| Hold | fast corner, 50 ps uncertainty | met at sign-off, +0.034 ns (`func` and `shift`); +0.056 ns with fill | r27 |
-| Ports | budgets of the Interface note | met at sign-off in both modes | r27 |
-| Clock insertion | at most 2.7 ns | 2.678 ns (`clk`), 0.734 ns (`hclk`), sign-off parasitics, slow; 2.690 ns with fill | r27 |
-| Clock skew | within 0.6 ns | 0.584 ns (`clk`), 0.184 ns (`hclk`); 0.574 ns with fill | r27 |
-| Clock-pin slew | 150 ps at typical | met at sign-off, worst 104.8 ps; 106.0 ps with fill | r27 |
-| Slew, capacitance, fanout | Liberty's and the SDC's | met at sign-off; worst capacitance 43.6 of 64 fF at an SRAM pin, every cell under 68% of its limit; 9.1 fF of slack with fill (`shift`) | r27 |
-| Density | the kit's rules on the block alone, TopMetal2 left to the chip | met on every filled layer; lowest Activ 35.98% (minimum 35%), Metal2 37.79%, lowest window 30.91% (Metal2) | r27 |
-| Outline | 1.5:1 at 54% starting utilization | die 2,466.00 x 1,644.00 um, 54.0%; 60.0% after routing | r02, r27 |
-| Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | held by `make floorplan-check`; nothing on TopMetal2 (TM2.bR check) | r02, r27 |
-| Static IR drop | within 3% per rail | 0.062% on `VDD` (0.748 mV), 0.084% on `VSS` (1.011 mV), static, fed at the block's 34 TopMetal1 pin shapes of each rail | r27 |
-| Idle power | at most 15% of sustained | 7.27% (standard cells, routed, sign-off parasitics) | r27 |
-| Half-rate power | at most 65% of sustained | 54.09% | r27 |
-| Sustained power | (reported) | 32.24 mW standard cells (r25: 34.36 mW) and 16.92 mW SRAM (estimate, typical model); sign-off's figure 48.42 mW | r27 |
-| Cell area | (reported; release 1.4 goal: 5% under r25) | 1,109,928 um2 of standard cells but fill, decap and spares, 6.5% under r25 | r27 |
-| Decoupling | (reported) | 9,206 `sg13g2_decap_8` and 2,143 `sg13g2_decap_4`, 370 pF | r27 |
-| Spare cells | (reported) | 540 in 36 groups, 1% of the logic | r27 |
-| Gated flops | at least 90% | 99.38% | r27 |
-| Latency | at most 8,000 cycles | 7,764 cycles (`bench_latency_cycles`) | r02, r27 |
-| Processing | at most 10,000 cycles | 7,761 cycles (`bench_process_cycles`) | r02, r27 |
+| Core clock `clk` | 8.0 ns, setup at 1.08 V 125 C with 5% OCV | met at sign-off, +0.243 ns worst (`func`, slow); +0.053 ns with fill | r27, r28 |
+| Fabric clock `hclk` | 20.0 ns | met at sign-off and with fill | r27, r28 |
+| Scan shift and capture | 40 ns | met at sign-off (`shift`, slow: +10.25 ns; +8.78 ns with fill) | r27, r28 |
+| Hold | fast corner, 50 ps uncertainty | met at sign-off, +0.034 ns (`func` and `shift`); +0.056 ns with fill | r27, r28 |
+| Ports | budgets of the Interface note | met at sign-off in both modes | r27, r28 |
+| Clock insertion | at most 2.7 ns | 2.678 ns (`clk`), 0.734 ns (`hclk`), sign-off parasitics, slow; 2.690 ns with fill | r27, r28 |
+| Clock skew | within 0.6 ns | 0.584 ns (`clk`), 0.184 ns (`hclk`); 0.574 ns with fill | r27, r28 |
+| Clock-pin slew | 150 ps at typical | met at sign-off, worst 104.8 ps; 106.0 ps with fill | r27, r28 |
+| Slew, capacitance, fanout | Liberty's and the SDC's | met at sign-off; worst capacitance 43.6 of 64 fF at an SRAM pin, every cell under 68% of its limit; 9.1 fF of slack with fill (`shift`) | r27, r28 |
+| Density | the kit's rules on the block alone, TopMetal2 left to the chip | met on every filled layer; lowest Activ 35.98% (minimum 35%), Metal2 37.79%, lowest window 30.91% (Metal2) | r27, r28 |
+| Outline | 1.5:1 at 54% starting utilization | die 2,466.00 x 1,644.00 um, 54.0%; 60.0% after routing | r02, r27, r28 |
+| Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | held by `make floorplan-check`; nothing on TopMetal2 (TM2.bR check) | r02, r27, r28 |
+| Static IR drop | within 3% per rail | 0.062% on `VDD` (0.748 mV), 0.084% on `VSS` (1.011 mV), static, fed at the block's 34 TopMetal1 pin shapes of each rail | r27, r28 |
+| Idle power | at most 15% of sustained | 7.27% (standard cells, routed, sign-off parasitics) | r27, r28 |
+| Half-rate power | at most 65% of sustained | 54.09% | r27, r28 |
+| Sustained power | (reported) | 32.24 mW standard cells (r25: 34.36 mW) and 16.92 mW SRAM (estimate, typical model); sign-off's figure 48.42 mW | r27, r28 |
+| Cell area | (reported; release 1.4 goal: 5% under r25) | 1,109,928 um2 of standard cells but fill, decap and spares, 6.5% under r25 | r27, r28 |
+| Decoupling | (reported) | 9,206 `sg13g2_decap_8` and 2,143 `sg13g2_decap_4`, 370 pF | r27, r28 |
+| Spare cells | (reported) | 540 in 36 groups, 1% of the logic | r27, r28 |
+| Gated flops | at least 90% | 99.38% | r27, r28 |
+| Latency | at most 8,000 cycles | 7,764 cycles (`bench_latency_cycles`) | r02, r27, r28 |
+| Processing | at most 10,000 cycles | 7,761 cycles (`bench_process_cycles`) | r02, r27, r28 |
 | Cells | at most 64,000 planned | 60,553 logic cells (flat, `LANES` = 1) | r02 |
 
 ## What is closed and what is open
@@ -167,6 +188,29 @@ Closed:
   limit only with antenna diodes. r25's ECO added no fanout buffer, where
   r23's added 18 (14 in `shift`).
 
+- Release 1.5 work on the 8.0 ns block, run on r28's layout: the
+  `fill_timing` check judges capacitance, slew and clock-pin slew in every
+  mode it times, and fails a layout whose one `scan_en` net has fill beside
+  it in `shift` only (`make check-fill-timing-shift-bad`, -0.056 pF). The
+  floorplan, gated-share and scan-chain checks tell a spare flop by its
+  structure (every input tied, no load), and count a spare flop that a bad
+  copy wires into use (`make check-spare-in-use-bad`). Both passed on r28
+  (36 spares).
+- Three places where the RTL and the documents differed are written as the
+  RTL behaves (Specification, Bank sets; Interface note, Where requests
+  meet), each with a directed test in `tb/redwing_nufft_corner_tb.sv`,
+  which coverage and mutants run and which fails on RTL changed to the old
+  text.
+- The 7.0 ns grade's review cases G1 to G4 are in the review table with
+  what answers each, and r27's layout timed at 7.0 ns, grouped by path
+  class, is in `runs/r27_at_7ns.rst` (-0.728 ns worst; the 512x32 read path
+  misses by 0.73 ns, the 256x32 halves leave +0.39 ns).
+- The derivative's build: `GRADE=7ns`, the bank halves behind
+  `REDWING_BANK_HALVES`, the floorplan, halos, grid and tree found from the
+  macros in the database, its own design JSON and sign-off configuration,
+  and `make function-derivative` in CI. The block's netlist is unchanged
+  apart from source-line attributes, and r28's databases are r27's.
+
 Flat timing across levels and a shared IR-drop budget do not apply, because
 the block is one level with no hardened partition.
 
@@ -178,10 +222,15 @@ Open:
   of the 2.7 ns allowed and skew 0.574 ns of 0.6 ns, where r25 left 62 and
   67 ps. r26, the same flow before the ECO's fix, failed one `shift` hold
   path by 0.017 ns.
-- The project's `fill_timing` check judges capacitance and slew slack at
-  the slow corner in `func` only, though it times `shift` as well. On r27
-  the `shift` figures it leaves out were positive (9.1 fF of capacitance
-  slack with fill).
+- The 7.0 ns derivative is not signed off (above). Its floorplan gives each
+  bank a band between its two halves, so each macro column holds four
+  bands, and a clock or signal net with ends on both sides of a macro pair
+  has to leave the column: the derivative routes 6.77 m of wire at global
+  routing against the block's 5.14 m (r30, r28). A third attempt keeps
+  every tap and leaf net inside one band (`flow/clock_tree.tcl` at the
+  commit after r30's record); it has not reached sign-off. Its fill keep-out
+  along critical nets (`flow/fill_critical.tcl`) and the clock tree's
+  insertion delay are unjudged on a routed derivative.
 - `signoff/pending` keeps three rows, each with a `tool:` reason.
   - `fill_timing`: sign-off's extraction leaves the metal fill out, so
     sign-off times the block as if it had none. A probe on a small database
@@ -232,10 +281,11 @@ Open:
   the read-back, since a check arc with the block's clock latency in it can't
   express that bound. Clock-to-output arcs are nominal cell delays for the
   chip's own derate, and output hold reads up to 0.012 ns (0.15%) more slack
-  in the slow model than in the netlist. Release 1.2's models, written
+  in the slow model than in the netlist (r27's views). Release 1.2's models, written
   without the derate, read up to 0.28 ns (3.5% of the period) too much slack
   on `smp_*` and `bin_ready`.
-- Three mutants survive. Two change nothing that any input can reach (the
+- Three mutants survive (r28, as in r27: 29 of 30 and 18 of 20 caught).
+  Two change nothing that any input can reach (the
   clear address is already 0 when a clear begins; a pool select register is
   always loaded before it is read), and one is in the stride doubling of the
   dispersion lanes, which `LANES` = 1 never uses.
@@ -267,9 +317,11 @@ The test command, which CI runs:
 
     make test
 
-It runs `signoff` on the lock, the design and the bench, the model's tests,
-the flow through placement, `signoff run --early` on the placed database and
-the floorplan check. Other targets:
+It runs `signoff` on the lock, the design and the bench, the derivative's
+design, bench and coverage at 7.0 ns, the model's tests, the flow through
+placement, `signoff run --early` on the placed database and the floorplan
+check. Every target takes `GRADE=7ns` for the derivative, which builds into
+`build/7ns/`. Other targets:
 
 | Target | Result |
 |---|---|
@@ -283,5 +335,8 @@ the floorplan check. Other targets:
 | `make views-readback` | Each view read back in the tool that takes it and compared with sign-off |
 | `make checks` | The project's own checks on the final layout |
 | `make signoff` | The layout from the checkout through the ECO, `signoff`, and the project's checks |
+| `make signoff GRADE=7ns` | The same for the 7.0 ns derivative, with `signoff/redwing_nufft_7ns.toml` |
+| `make function-derivative` | `signoff` on the derivative's design, bench and coverage |
+| `make check-selftest` | Each project check on its bad input |
 | `make report-ports` | Worst slack of each interface on a database |
 | `make model-test` | The model's own tests |
