@@ -47,10 +47,17 @@ The derivative is left open with r29's and r30's figures:
 * Global routing ends without overflow with 0.3 of Metal3 kept back, but
   clock nets that span bands detour round the macro rows.
 
-A third attempt should keep every clock net inside one band (a tap and leaf
-region for each band, as in r29's first tree trial, whose latest sink came
-earliest at 2.592 ns before balance), with the capture registers at their
-pins and the global-route settings of r30.
+A third attempt should keep every clock net inside one band. We tried that
+after this run, on r30's placement in a build of our own: a tap and leaf
+region for each band, with the capture registers at their pins. The latest
+sink came at 2.718 ns before balance and 2.702 ns after it, and the tree
+stage stopped on a placement check (``DPL-0033``): one of the east gate's
+drive buffers overlapped a tap of the band gate beside it at the gap, since a
+region for each band gives the gates at the gap more taps than their stacks
+were laid out for. The change was not kept. A region for each band is still
+the way to keep clock nets off the macro rows, but the tree's insertion delay
+needs a change of its own: every tree tried on the derivative's placement
+put its latest sink 0.13 to 0.26 ns after the block's.
 
 Not run: detailed routing, the ECO, the GDS, sign-off and the project's
 checks.

@@ -226,11 +226,12 @@ Open:
   bank a band between its two halves, so each macro column holds four
   bands, and a clock or signal net with ends on both sides of a macro pair
   has to leave the column: the derivative routes 6.77 m of wire at global
-  routing against the block's 5.14 m (r30, r28). A third attempt keeps
-  every tap and leaf net inside one band (`flow/clock_tree.tcl` at the
-  commit after r30's record); it has not reached sign-off. Its fill keep-out
-  along critical nets (`flow/fill_critical.tcl`) and the clock tree's
-  insertion delay are unjudged on a routed derivative.
+  routing against the block's 5.14 m (r30, r28). A tree with a tap and leaf
+  region for each band, tried on r30's placement after its record, put the
+  latest sink at 2.702 ns and stopped on two overlapping clock cells at the
+  gap; it was not kept (`runs/r30_derivative_second.rst`). The
+  derivative's fill keep-out along critical nets (`flow/fill_critical.tcl`)
+  and its insertion delay are unjudged on a routed layout.
 - `signoff/pending` keeps three rows, each with a `tool:` reason.
   - `fill_timing`: sign-off's extraction leaves the metal fill out, so
     sign-off times the block as if it had none. A probe on a small database
