@@ -57,7 +57,7 @@ region for each band gives the gates at the gap more taps than their stacks
 were laid out for. The change was not kept. A region for each band is still
 the way to keep clock nets off the macro rows, but the tree's insertion delay
 needs a change of its own: every tree tried on the derivative's placement
-put its latest sink 0.13 to 0.26 ns after the block's.
+put its latest sink 0.17 to 0.31 ns after the block's once balanced.
 
 Not run: detailed routing, the ECO, the GDS, sign-off and the project's
 checks.
