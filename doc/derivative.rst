@@ -95,3 +95,44 @@ and 0.5 um on the layers next to it, from every net of a ``func`` setup path
 with less than 0.4 ns of slack before fill, as it does from clock wires.
 The nets are found on sign-off's extraction of the routed layout before the
 ECO fills it (``flow/fill_critical.tcl``). The block keeps r27's fill.
+
+Status
+------
+
+The derivative is not signed off. Its design, bench and coverage pass at
+7.0 ns (latency 7,764 cycles, processing 7,778 cycles), and two runs of
+``make signoff GRADE=7ns`` stopped at global routing (``runs/r29_derivative_first.rst``,
+``runs/r30_derivative_second.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 8.0 ns block (r28)
+     - Derivative (r29, r30)
+   * - Worst func setup at the tree stage, flow estimate
+     - -0.200 ns at 8.0 ns (+0.243 ns at sign-off)
+     - +0.04 ns at 7.0 ns
+   * - Latest ``clk`` sink at the tree stage, estimate
+     - 2.460 ns
+     - 2.636 ns
+   * - Standard-cell area at the tree stage
+     - 1,138,609 um2
+     - 1,157,527 um2
+   * - Wire at global routing
+     - 5.14 m
+     - 6.77 m
+   * - Global-route overflow
+     - 0
+     - 71 (r29), 0 with 0.3 of Metal3 kept back (r30)
+
+Two things stand between the derivative and sign-off:
+
+* Each macro column holds four bands, each between two macro rows, and
+  Metal4 is blocked over the macros while Metal5 runs east to west. A net
+  whose ends lie on both sides of a macro pair has to leave the column
+  through its edge or the gap. In r30 this left clock nets of over 0.4 pF
+  and hold misses down to -1.869 ns at the global route's repair.
+* The tree's latest sink comes 0.17 to 0.31 ns after the block's in every
+  tree tried on the derivative's placement, so its insertion delay would
+  miss 2.7 ns at sign-off, where the block keeps 22 ps.
