@@ -56,5 +56,10 @@ Their bad inputs fail as they should on r28's layout::
 With fill as ground, ``shift`` keeps 9.1 fF of capacitance slack and
 0.086 ns of slew slack, as ``func`` keeps 12.3 fF and 0.086 ns.
 
-Not run on r28: the views and ``signoff run --release``, which ran on r27's
-identical layout.
+``signoff run --release`` on r28's layout, with the checks of ``364ced3``
+and ``runs/signoff.csv`` as it stands, passed as well::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS redwing_nufft: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Not run on r28: the views, which r27 wrote from the identical layout.
