@@ -29,14 +29,17 @@ We ran the global route again on r30's tree in a session of our own and read
 that path at the fast corner. The capture register's leaf net (from the
 copy of the staged register's clock gate for its region) came out at
 0.416 pF, with 0.415 ns of wire delay to the register's clock pin and
-0.79 ns of slew, and the tap net above it at 0.453 pF. Clock nets route on
-Metal4 and Metal5 only. Metal4 is blocked over the macros and Metal5 runs
-east to west, so a clock net whose sinks lie in two bands of one column has
-to leave the column through its edge or the gap. r29's tree has regions of
-half a column, each of which holds two of the derivative's bands, so a leaf
-net can reach registers on both sides of a macro pair. We read this as the
-cause of the long clock nets but did not trace each net's sinks. In the
-block a region of half a column holds one band.
+0.79 ns of slew, and the tap net above it at 0.453 pF. The leaf net's six
+sinks stand in the 100 um gap between the macro columns (x from 1,077 to
+1,122 um), from y 1,092 to 1,391 um, beside the macro pair of banks s1_b1
+and s0_b1, so its own span is about 350 um. Clock nets route on Metal4 and
+Metal5 only. Metal4 is blocked over the macros and Metal5 runs east to
+west, so in the derivative, whose columns hold four bands each between two
+macro rows, every vertical route from band to band takes the gap or a
+column's outer edge, on Metal2 or Metal4. We read the leaf net's 0.416 pF as
+a detour round a full gap, and did not trace the global route's path of
+each net. In the block, whose columns hold two bands, r28's global route had
+no endpoint below zero hold at this stage.
 
 The derivative is left open with r29's and r30's figures:
 
@@ -45,7 +48,8 @@ The derivative is left open with r29's and r30's figures:
 * The tree's latest sink came at 2.636 ns at the estimate, 0.18 ns after the
   block's, so its insertion delay would miss 2.7 ns at sign-off.
 * Global routing ends without overflow with 0.3 of Metal3 kept back, but
-  clock nets that span bands detour round the macro rows.
+  clock nets in the gap between the macro columns, which carries the
+  vertical routes between bands, came out several times their span.
 
 A third attempt should keep every clock net inside one band. We tried that
 after this run, on r30's placement in a build of our own: a tap and leaf
