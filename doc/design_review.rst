@@ -178,7 +178,8 @@ found four faults (G1 to G4), and the grade is built as a derivative on
      - Each bank is two ``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros, with
        about 0.9 ns left before any tap.
      - The SRAM rows of ``runs/r27_at_7ns.rst`` (512x32: -0.728 ns on r27's
-       paths, 256x32: +0.388 ns), and the derivative's sign-off
+       paths, 256x32: +0.388 ns). The derivative's sign-off, which is still
+       open (r29 and r30 stopped at global routing)
    * - G2
      - At 7.0 ns the ``bin_ready`` path from the pin has 2.79 ns and ends on
        clock-gate enables whose clocks lead the mean arrival by one gate
@@ -187,8 +188,8 @@ found four faults (G1 to G4), and the grade is built as a derivative on
      - The path stays combinational. It may move off the gate enables onto
        enable multiplexers at the output flops.
      - The locked bench's ``ready`` run with the derivative's design JSON
-       (``make function-derivative``), and the port's slack in the
-       derivative's sign-off
+       (``make function-derivative``, passed). The port's slack in the
+       derivative's sign-off is still open
    * - G3
      - The goals contradicted each other: an area bound of 5% over r27
        against every 1.4 target held, no thinning of fill against keep-outs
@@ -197,8 +198,9 @@ found four faults (G1 to G4), and the grade is built as a derivative on
      - The 8.0 ns block's r27 figures are held within the record's 2%.
        Thinning means a layer's global density or lowest window under the
        kit's bound.
-     - The 8.0 ns block's sign-off record check at the release, and the
-       derivative's density check
+     - The 8.0 ns block's sign-off record check at the release (r28's
+       ``signoff run --release``: 19 of 19 record items passed). The
+       derivative's density check is still open
    * - G4
      - ``signoff run --release`` judges ``runs/signoff.csv``, and a grade
        judged against the 8.0 ns rows would fail on period, window and
@@ -207,4 +209,5 @@ found four faults (G1 to G4), and the grade is built as a derivative on
      - Each configuration has its own name, its own rows in the record and
        its own design JSON with its own ``clk`` period.
      - ``runs/signoff.csv`` with rows of both names, and ``signoff run
-       --release`` in both configurations
+       --release`` in both configurations. Only the block's rows and release
+       run exist so far
