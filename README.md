@@ -39,6 +39,8 @@ At the tree stage the derivative met 7.0 ns at the flow's estimate
 `clk` sink came at 2.636 ns, 0.18 ns after the block's, so its insertion
 delay would miss 2.7 ns. Its design, bench and coverage pass at 7.0 ns
 (`make function-derivative`, latency 7,764 and processing 7,778 cycles).
+`runs/signoff.csv` holds only the block's rows (name `redwing_nufft`), since
+no derivative run has reached sign-off to record its own.
 
 r27 holds the function of release 1.3 in 6.5% less standard-cell area (fill,
 decap, tap and spares aside) and 6.2% less sustained cell power (34.36 to
