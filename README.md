@@ -21,7 +21,9 @@ builds the derivative into `build/7ns/` with its own sign-off configuration,
 (run r28, record in `runs/r28_clean_run.rst`) gave SIGNOFF PASS with the
 filled layout, and every project check passed, those of `364ced3` among
 them, and `signoff run --release` passed on it (29 passed).** r28's layout
-is bit for bit r27's (commit `ff824a6`, release 1.4), so
+is bit for bit r27's (commit `ff824a6`, release 1.4), and the flow at
+`2082e00`, whose derivative settings leave the block alone, builds the same
+floorplan, placement and tree databases again, so
 its figures below and the `redwing_nufft` rows of `runs/signoff.csv` are
 r27's and r28's alike. Release 1.4 (tag `v1.4`, `doc/release.rst`) is r27's
 layout with its hand-off views, which passed their read-back, and `signoff run
