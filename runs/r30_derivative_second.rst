@@ -63,5 +63,39 @@ the way to keep clock nets off the macro rows, but the tree's insertion delay
 needs a change of its own: every tree tried on the derivative's placement
 put its latest sink 0.17 to 0.31 ns after the block's once balanced.
 
+A wider gap
+-----------
+
+A staged trial after this record, in a clone of ``89a7980`` with the
+derivative's column gap at 160 um (the west and east columns 309.6 and
+550.2 um) and the AHB pin pitch held at 3.36 um so that the pins stay put,
+ran from synthesis to the global route's repair. Its tree put the latest
+sink at 2.662 ns after balance. Global routing ended without overflow with
+6.36 m of wire (r30: 6.77 m), and the repair then met:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At the global route's repair
+     - Block (r28), 8.0 ns
+     - r30, 7.0 ns
+     - Gap of 160 um, 7.0 ns
+   * - Setup endpoints under the margin, worst
+     - 587, -0.755 ns
+     - 1,165, -2.049 ns
+     - 1,080, -1.592 ns
+   * - Hold endpoints under the margin, worst
+     - 299, +0.025 ns
+     - 1,421, -1.869 ns
+     - 1,349, -0.724 ns
+
+The wider gap shortened the wire and cut the worst setup and hold misses, but
+the derivative's global route still reads setup 1.6 ns worse than its
+tree-stage estimate (r30: a gridder lane's write data, the trial: the front
+end's calibration registers). We read that as the distance that four bands
+a column put between the banks and the logic beside the columns, more than
+as single nets, and have not traced it further. We stopped the trial there
+and kept the 100 um gap.
+
 Not run: detailed routing, the ECO, the GDS, sign-off and the project's
 checks.
