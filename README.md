@@ -235,7 +235,10 @@ Open:
   routing against the block's 5.14 m (r30, r28). A tree with a tap and leaf
   region for each band, tried on r30's placement after its record, put the
   latest sink at 2.702 ns and stopped on two overlapping clock cells at the
-  gap; it was not kept (`runs/r30_derivative_second.rst`). The
+  gap; it was not kept. A column gap of 160 um, also tried, routed 6.36 m
+  without overflow, but the global route's repair still met setup at
+  -1.592 ns and hold at -0.724 ns; it was not kept either
+  (`runs/r30_derivative_second.rst`). The
   derivative's fill keep-out along critical nets (`flow/fill_critical.tcl`)
   and its insertion delay are unjudged on a routed layout.
 - `signoff/pending` keeps three rows, each with a `tool:` reason.
