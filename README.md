@@ -23,10 +23,9 @@ filled layout, and every project check passed, those of `364ced3` among
 them, and `signoff run --release` passed on it (29 passed).** r28's layout
 is bit for bit r27's (commit `ff824a6`, release 1.4), and the flow at
 `2082e00`, whose derivative settings leave the block alone, builds the same
-floorplan, placement, tree and routed databases again (the ECO was not
-rerun there), so
-its figures below and the `redwing_nufft` rows of `runs/signoff.csv` are
-r27's and r28's alike. Release 1.4 (tag `v1.4`, `doc/release.rst`) is r27's
+floorplan, placement, tree and routed databases again (the ECO was not rerun
+there). The figures below and the `redwing_nufft` rows of `runs/signoff.csv`
+are r27's and r28's alike. Release 1.4 (tag `v1.4`, `doc/release.rst`) is r27's
 layout with its hand-off views, which passed their read-back, and `signoff run
 --release` passed on it (29 passed). Release 1.3 (tag `v1.3`) is r25's layout
 at `51131b4`, the first filled one.
