@@ -59,12 +59,43 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 # SIGN-OFF
-# Rebuilds the layout from the checkout through the ECO stage, then runs the sign-off command, which records its
-# figures in runs/signoff.csv, and the project's own checks. Every step runs even when an earlier one misses, so
-# that one pass lists all the misses.
+# Rebuilds the layout from the checkout through the ECO stage, then judges it: signoff-judge runs the sign-off
+# command, which records its figures in runs/signoff.csv, and the project's own checks, on what is built.
+SIGNOFF_RUN = signoff run $(CONFIG) -j $(CORES) --record
+SIGNOFF_CHECKS = checks
+
+.PHONY: signoff-judge signoff-judge-bad
+
 signoff: eco
-	-signoff run $(CONFIG) -j $(CORES) --record
-	$(MAKE) -k -j 4 --output-sync=target checks
+	$(MAKE) --no-print-directory signoff-judge
+
+signoff-judge:
+	-$(SIGNOFF_RUN)
+	$(MAKE) -k -j 4 --output-sync=target $(SIGNOFF_CHECKS)
+
+# BAD INPUT
+# A copy of the configuration whose design JSON names a clock port that the top does not have, so that sign-off
+# fails on its design check alone, judged beside a project check that passes: signoff-judge must fail. The
+# unchanged configuration beside the same check must pass.
+SIGNOFF_BAD = $(BUILD)/signoff_judge_bad
+SIGNOFF_BAD_CHECK = check-xprop-reset
+
+signoff-judge-bad:
+	rm -rf $(SIGNOFF_BAD)
+	mkdir -p $(SIGNOFF_BAD)
+	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); d["clocks"][0]["port"] = "clk_absent"; \
+		json.dump(d, open(sys.argv[2], "w"), indent=2)' $(REDWING_DESIGN_JSON) $(SIGNOFF_BAD)/design.json
+	sed 's#^design = .*#design = "$(SIGNOFF_BAD)/design.json"#' $(CONFIG) > $(SIGNOFF_BAD)/$(SIGNOFF_NAME)_bad.toml
+	grep -q '^design = "$(SIGNOFF_BAD)/design.json"' $(SIGNOFF_BAD)/$(SIGNOFF_NAME)_bad.toml
+	$(MAKE) --no-print-directory signoff-judge CHECK_WORK=$(SIGNOFF_BAD)/checks SIGNOFF_CHECKS=$(SIGNOFF_BAD_CHECK) \
+		SIGNOFF_RUN="signoff run $(CONFIG) -j 4 --only design --out $(SIGNOFF_BAD)/unchanged" \
+		> $(SIGNOFF_BAD)/unchanged.log 2>&1
+	! $(MAKE) --no-print-directory signoff-judge CHECK_WORK=$(SIGNOFF_BAD)/checks SIGNOFF_CHECKS=$(SIGNOFF_BAD_CHECK) \
+		SIGNOFF_RUN="signoff run $(SIGNOFF_BAD)/$(SIGNOFF_NAME)_bad.toml -j 4 --only design --out $(SIGNOFF_BAD)/bad" \
+		> $(SIGNOFF_BAD)/bad.log 2>&1
+	grep "^FAIL  design .*clocks" $(SIGNOFF_BAD)/bad.log
+	grep "^SIGNOFF FAIL" $(SIGNOFF_BAD)/bad.log
+	grep "^CHECK PASS xprop_reset" $(SIGNOFF_BAD)/bad.log
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/eco build/signoff/$(SIGNOFF_NAME)
