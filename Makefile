@@ -37,7 +37,7 @@ CORES ?= 8
 .PHONY: test function function-derivative model-test cases early signoff clean
 
 # CI
-test: function function-derivative model-test place early floorplan-check floorplan-check-bad
+test: function function-derivative model-test place early floorplan-check floorplan-check-bad signoff-judge-bad
 
 function:
 	signoff run $(CONFIG) -j $(CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
@@ -69,14 +69,19 @@ SIGNOFF_CHECKS = checks
 signoff: eco
 	$(MAKE) --no-print-directory signoff-judge
 
+# Both steps always run, so that one pass lists every miss. The status is the worse of the two: sign-off's
+# (0 for SIGNOFF PASS, OPEN or PARTIAL, 1 for FAIL, 2 for ERROR) and the checks' (make's 2 when any fails).
 signoff-judge:
-	-$(SIGNOFF_RUN)
-	$(MAKE) -k -j 4 --output-sync=target $(SIGNOFF_CHECKS)
+	signoff_status=0; $(SIGNOFF_RUN) || signoff_status=$$?; \
+	checks_status=0; $(MAKE) -k -j 4 --output-sync=target $(SIGNOFF_CHECKS) || checks_status=$$?; \
+	echo "JUDGED sign-off exit $$signoff_status, project checks exit $$checks_status"; \
+	exit $$(( signoff_status > checks_status ? signoff_status : checks_status ))
 
 # BAD INPUT
 # A copy of the configuration whose design JSON names a clock port that the top does not have, so that sign-off
 # fails on its design check alone, judged beside a project check that passes: signoff-judge must fail. The
-# unchanged configuration beside the same check must pass.
+# unchanged configuration beside the same check must pass, and beside that check on RTL with one reset taken
+# out (as in check-xprop-reset-bad) must fail.
 SIGNOFF_BAD = $(BUILD)/signoff_judge_bad
 SIGNOFF_BAD_CHECK = check-xprop-reset
 
@@ -93,9 +98,23 @@ signoff-judge-bad:
 	! $(MAKE) --no-print-directory signoff-judge CHECK_WORK=$(SIGNOFF_BAD)/checks SIGNOFF_CHECKS=$(SIGNOFF_BAD_CHECK) \
 		SIGNOFF_RUN="signoff run $(SIGNOFF_BAD)/$(SIGNOFF_NAME)_bad.toml -j 4 --only design --out $(SIGNOFF_BAD)/bad" \
 		> $(SIGNOFF_BAD)/bad.log 2>&1
-	grep "^FAIL  design .*clocks" $(SIGNOFF_BAD)/bad.log
+	grep "^JUDGED sign-off exit 0, project checks exit 0$$" $(SIGNOFF_BAD)/unchanged.log
+	grep "^FAIL  design " $(SIGNOFF_BAD)/bad.log
+	grep "fail clocks: 1 clocks lack a port" $(SIGNOFF_BAD)/bad.log
 	grep "^SIGNOFF FAIL" $(SIGNOFF_BAD)/bad.log
 	grep "^CHECK PASS xprop_reset" $(SIGNOFF_BAD)/bad.log
+	grep "^JUDGED sign-off exit 1, project checks exit 0$$" $(SIGNOFF_BAD)/bad.log
+	mkdir -p $(SIGNOFF_BAD)/rtl
+	cp $(XPROP_FILES) $(SIGNOFF_BAD)/rtl/
+	sed -i '/bin_valid <= 1.b0;/d' $(SIGNOFF_BAD)/rtl/bin_skid.sv
+	! cmp -s rtl/bin_skid.sv $(SIGNOFF_BAD)/rtl/bin_skid.sv
+	! $(MAKE) --no-print-directory signoff-judge CHECK_WORK=$(SIGNOFF_BAD)/checks SIGNOFF_CHECKS=$(SIGNOFF_BAD_CHECK) \
+		XPROP_FILES="$(addprefix $(SIGNOFF_BAD)/rtl/,$(notdir $(XPROP_FILES)))" \
+		SIGNOFF_RUN="signoff run $(CONFIG) -j 4 --only design --out $(SIGNOFF_BAD)/check_fails" \
+		> $(SIGNOFF_BAD)/check_fails.log 2>&1
+	grep "^SIGNOFF PARTIAL" $(SIGNOFF_BAD)/check_fails.log
+	grep "^UNKNOWN .*bin_valid x" $(SIGNOFF_BAD)/check_fails.log
+	grep "^JUDGED sign-off exit 0, project checks exit 2$$" $(SIGNOFF_BAD)/check_fails.log
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/eco build/signoff/$(SIGNOFF_NAME)

@@ -143,7 +143,7 @@ unit-cells: flow-home
 		read_liberty -lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(REDWING_BANK_MACRO)_slow_1p08V_125C.lib; \
 		read_verilog $(UNIT_NETLIST); hierarchy -top redwing_nufft; delete t:sg13g2_buf_* t:sg13g2_tiehi t:sg13g2_tielo; \
 		tee -q -o $(UNIT_WORK)/unit_stat.txt stat -liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib -top redwing_nufft"
-	python3 $(FLOW_PROJECT)/flow/unit_cells.py $(UNIT_WORK)/unit_stat.txt $(UNITS) | tee $(UNIT_WORK)/unit_cells.txt
+	set -o pipefail; python3 $(FLOW_PROJECT)/flow/unit_cells.py $(UNIT_WORK)/unit_stat.txt $(UNITS) | tee $(UNIT_WORK)/unit_cells.txt
 
 # PICTURES
 # PICTURE_ODB names the database to draw; the DEF is written beside the picture. PICTURE_WINDOW, in um as
