@@ -5,8 +5,11 @@ r16: make signoff from an empty build/ at 12aa917
 ``build/``, as one command: synthesis, scan, the trees with the tree-depth
 step of r14 (SRAM clock buffers kept), routing, the ECO stage, GDS,
 ``signoff run signoff/redwing_nufft.toml -j 13 --record`` in both modes at
-three corners, and ``make -k checks``. It ended with exit status 0 after
-4 h 6 min: the flow 54 min, the ECO and its GDS 63 min, sign-off 1 h 55 min
+three corners, and ``make -k checks``. It ended after 4 h 6 min with
+sign-off's verdict line ``SIGNOFF PASS redwing_nufft: 28 passed`` (quoted in
+full below) and every project check passing. make exited 0, a status that at
+this commit came from the project checks alone, because the sign-off line
+ignored its own. The times: the flow 54 min, the ECO and its GDS 63 min, sign-off 1 h 55 min
 (DRC 6,866 s) and the project's checks 14 min. The r17 experiment and, from
 02:23, the next whole run shared the machine, so the times are longer than
 r13's.

@@ -87,8 +87,10 @@ the bars still pass. ``runs/signoff.csv`` is r19's, written by the run's
 The project's checks
 --------------------
 
-``make checks`` of ``make signoff`` all passed, and ``make signoff``
-exited 0 at 12:04, 5 h 35 min after it started::
+``make checks`` of ``make signoff`` all passed, and ``make signoff`` ended
+at 12:04, 5 h 35 min after it started. Its exit status 0 came from these
+checks alone, because the sign-off line ignored its own, so the sign-off
+verdict is the line quoted above::
 
     FIGURE gated_flop_pct 99.38
     CHECK PASS gated_share

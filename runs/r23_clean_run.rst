@@ -3,8 +3,11 @@ r23: antenna repair with margin, and every project check passing
 
 ``make signoff CORES=13`` at ``ca2ff85`` (branch ``r22``) in a fresh clone
 with an empty ``build/``, as one command, from 18:11 to 22:07 (3 h 55 min).
-It exited 0: sign-off gave SIGNOFF PASS and every project check passed,
-``antenna_strict`` among them. The commit is r22's flow (``f535117``, record in
+Sign-off's verdict line was ``SIGNOFF PASS redwing_nufft: 28 passed``
+(quoted in full under Sign-off), and every project check passed,
+``antenna_strict`` among them. make exited 0, a status that at this commit
+came from the project checks alone, because the sign-off line ignored its
+own. The commit is r22's flow (``f535117``, record in
 ``r22_clean_run.rst``) with one change, the antenna margin of ``ca2ff85``.
 ``main`` takes the branch with this run (merge ``c610d07``).
 

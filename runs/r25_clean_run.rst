@@ -2,9 +2,12 @@ r25: the filled block from an empty build
 =========================================
 
 ``make signoff CORES=13`` at ``51131b4`` (branch ``r24``) in a fresh clone
-with an empty ``build/``, as one command, from 06:02 to 09:35 (3 h 33 min). It exited 0:
-sign-off gave SIGNOFF PASS with the filled layout (28 passed), and every
-project check passed, ``fill_timing`` and ``density`` among them.
+with an empty ``build/``, as one command, from 06:02 to 09:35 (3 h 33 min).
+Sign-off's verdict line on the filled layout was ``SIGNOFF PASS redwing_nufft:
+28 passed`` (quoted in full below), and every project check passed,
+``fill_timing`` and ``density`` among them. make exited 0, a status that at
+this commit came from the project checks alone, because the sign-off line
+ignored its own.
 ``runs/signoff.csv`` is from this run. ``main`` took the branch before the
 run ended (merge ``607c167``, whose flow files are those of ``51131b4``).
 

@@ -3,8 +3,10 @@ r27: release 1.4 from an empty build
 
 ``make signoff CORES=13`` at ``ff824a6`` (branch ``r26``, merged as
 ``438dded``) in a fresh clone with an empty ``build/``, as one command, from
-13:35 to 16:28 (2 h 53 min). It exited 0: sign-off gave SIGNOFF PASS with
-the filled layout (28 passed), and every project check passed.
+13:35 to 16:28 (2 h 53 min). Sign-off's verdict line on the filled layout
+was ``SIGNOFF PASS redwing_nufft: 28 passed`` (quoted in full below), and
+every project check passed. make exited 0, a status that at this commit came
+from the project checks alone, because the sign-off line ignored its own.
 ``runs/signoff.csv`` is from this run.
 
 The commit is r26's flow (``runs/r26_area_power.rst``) with the ECO's SPEF

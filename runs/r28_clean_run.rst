@@ -2,7 +2,10 @@ r28: the 8.0 ns block rebuilt beside the derivative
 ===================================================
 
 ``make signoff CORES=8`` from an empty ``build/`` in a fresh clone at
-``f39ab8b`` ran from 17:43 to 20:10 and exited 0. That commit adds the
+``f39ab8b`` ran from 17:43 to 20:10. Sign-off's verdict line, below, was
+SIGNOFF PASS, and every project check passed. make exited 0, a status that
+at this commit came from the project checks alone, because the sign-off line
+ignored its own. That commit adds the
 derivative's build (``GRADE=7ns``), the bank halves behind
 ``REDWING_BANK_HALVES``, the query-based floorplan and the func SDC's period
 from the environment, each written so that the block's build is unchanged.

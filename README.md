@@ -328,8 +328,9 @@ The test command, which CI runs:
 
 It runs `signoff` on the lock, the design and the bench, the derivative's
 design, bench and coverage at 7.0 ns, the model's tests, the flow through
-placement, `signoff run --early` on the placed database and the floorplan
-check. Every target takes `GRADE=7ns` for the derivative, which builds into
+placement, `signoff run --early` on the placed database, the floorplan
+check, and `make signoff-judge-bad`, which holds `make signoff`'s exit status
+to sign-off's verdict. Every target takes `GRADE=7ns` for the derivative, which builds into
 `build/7ns/`. Other targets:
 
 | Target | Result |
@@ -343,7 +344,9 @@ check. Every target takes `GRADE=7ns` for the derivative, which builds into
 | `make views` | Hand-off views (GDS, abstract LEF, Liberty, netlist, SPEF, SDC) from the last sign-off run |
 | `make views-readback` | Each view read back in the tool that takes it and compared with sign-off |
 | `make checks` | The project's own checks on the final layout |
-| `make signoff` | The layout from the checkout through the ECO, `signoff`, and the project's checks |
+| `make signoff` | The layout from the checkout through the ECO, then `make signoff-judge` |
+| `make signoff-judge` | `signoff` and then every project check on what is built; exits with the worse status, non-zero on SIGNOFF FAIL or ERROR or on any failed check |
+| `make signoff-judge-bad` | `make signoff-judge` on a configuration copy that fails sign-off's design check beside a passing project check, which must exit non-zero |
 | `make signoff GRADE=7ns` | The same for the 7.0 ns derivative, with `signoff/redwing_nufft_7ns.toml` |
 | `make function-derivative` | `signoff` on the derivative's design, bench and coverage |
 | `make check-selftest` | Each project check on its bad input |
