@@ -41,7 +41,8 @@ band-to-column transport in one registered cycle.
        sends its first write after ``hresetn``, and that write gets OKAY but is
        lost.
      - High
-     - The slave uses ``hresetn`` directly as a synchronous input.
+     - The slave uses ``hresetn`` directly, with no synchronizer in front of
+       it.
      - Bench run ``resets``
    * - R3
      - A 30 ns core reset during a read makes the core repeat the read and

@@ -247,7 +247,11 @@ Resets
        flight, and any access meanwhile, gets ERROR.
    * - ``hresetn``
      - Low for at least 60 ns
-     - Synchronous to ``hclk``, timed as an AHB input (9.0 ns)
+     - Asynchronous assertion, release synchronous to ``hclk``. The slave's
+       flops with a reset take it at their asynchronous resets, so
+       ``hreadyout`` goes high and ``hresp`` to OKAY as soon as it falls.
+       The release is timed as recovery and removal with the AHB input
+       budget (9.0 ns).
      - The slave returns to idle. An access in flight ends unseen by the
        master, and a write is applied whole or not at all. The registers and
        the running A-scans are kept, and a transfer in the first cycle after
@@ -604,7 +608,8 @@ On the bin side, the output stages of the eight engines run in turn, because
 their sweeps arrive in turn. Each output stage takes about 532 of the 1,250
 cycles between sweeps, so one path into the frame writer at one pair per cycle
 can serve all eight engines without overlap. The latency limit of 8,000 cycles
-from a sweep's last sample to its last pair holds with ``bin_ready`` high. Each
+from a sweep's last sample to its last pair holds with ``bin_ready`` high and
+with the 1,024th samples of consecutive sweeps at least 8,000 cycles apart. Each
 cycle of ``bin_ready`` low, and each pipeline stage that the chip adds on the
 sample or bin path, counts against the margin. The bench measured 7,764
 cycles, which leaves 236.

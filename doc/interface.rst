@@ -27,13 +27,18 @@ Clocks and resets
      - AHB fabric clock, 50 MHz (20.0 ns), asynchronous to ``clk``
    * - ``hresetn``
      - in
-     - Fabric reset, active low, synchronous to ``hclk``
+     - Fabric reset, active low, asynchronous assertion, release synchronous
+       to ``hclk``
 
 ``rst_n`` resets the whole core domain at once. It is released into the core
 domain through a two-flop reset synchronizer, so the core leaves reset on the
 second rising edge of ``clk`` after ``rst_n`` rises. ``test_mode`` bypasses the
-synchronizer. ``hresetn`` is used directly by the AHB slave, so a transfer in
-the first cycle after ``hresetn`` rises is accepted.
+synchronizer. ``hresetn`` asserts asynchronously and is released synchronously
+to ``hclk``. The AHB slave takes it directly at the asynchronous resets of its
+flops with a reset, so ``hreadyout`` goes high and ``hresp`` to OKAY as soon
+as it falls, and its release is timed as recovery and removal with the AHB
+input budget (9.0 ns). A transfer in the first cycle after ``hresetn`` rises
+is accepted.
 
 Each reset must be held low for at least 60 ns (three ``hclk`` periods), so
 that the other domain sees it through its synchronizer. The specification
@@ -45,11 +50,13 @@ the core domain. Bins in flight are lost, and ``bin_valid`` falls at once.
 The AHB slave sees the core reset through a reset synchronizer clocked by
 ``hclk``, followed by a second two-flop synchronizer so that its
 asynchronous assertion never reaches the slave's state directly. An access
-that meets the core reset gets ERROR, unless the core had already
-acknowledged it (see Where requests meet), and so does any access whose
-address phase is sampled at one of the first three ``hclk`` edges after
-``rst_n`` rises. From the fourth edge on, accesses complete normally. A fabric reset alone clears only the AHB slave and its half of the
-handshake. Register contents and the core's work are kept.
+that meets the core reset ends with ERROR by the fifth ``hclk`` edge after
+``rst_n`` falls, unless the core had already acknowledged it (see Where
+requests meet). Any access whose address phase is sampled at one of the first
+three ``hclk`` edges after ``rst_n`` rises also gets ERROR. From the fourth
+edge on, accesses complete normally. A fabric reset alone clears only the AHB
+slave and its half of the handshake. Register contents and the core's work
+are kept.
 
 Sample port
 -----------
@@ -79,14 +86,20 @@ Valid samples after the 1,024th and before the next ``smp_start`` are ignored.
 
 A sweep is accepted when, at its ``smp_start``, ``CTRL.ENABLE`` is 1, the
 initial clear has finished, and a bank set is FREE. Otherwise it is dropped
-whole: ``STATUS.DROP_BUSY`` is set and ``SWEEPS_DROPPED`` counts it. With
-``CTRL.ENABLE`` at 0, ``smp_start`` is ignored and nothing is counted.
+whole: ``STATUS.DROP_BUSY`` is set and ``SWEEPS_DROPPED`` counts it. A sweep
+dropped at its ``smp_start`` is never ended early, so it is counted once. With
+``CTRL.ENABLE`` at 0, ``smp_start`` is ignored and nothing is counted. After
+``rst_n`` a start is first accepted at the 513th ``clk`` edge after the core
+leaves reset, and the first sweep takes set 0.
 
 A new ``smp_start`` before the 1,024th sample ends the current sweep early,
 whatever the value of ``CTRL.ENABLE``.
 The short sweep is dropped, ``STATUS.DROP_SHORT`` is set and
-``SWEEPS_DROPPED`` counts it. Its set is cleared (512 cycles) and then FREE
-again. The new ``smp_start`` is judged for acceptance as usual, in the same
+``SWEEPS_DROPPED`` counts it. Its set is cleared (512 cycles, after the short
+sweep's writes in flight have landed) and then FREE again. The set first takes
+a start 522 cycles after the ``smp_start`` that ended the short sweep, and
+starts 512 to 521 cycles after it find the set still in INIT. The new
+``smp_start`` is judged for acceptance as usual, in the same
 cycle, so it can take the other set. This holds for ``smp_start`` on two
 consecutive cycles as well.
 
@@ -117,14 +130,17 @@ A pair moves on every rising edge of ``clk`` with ``bin_valid`` and
 ``bin_data`` and ``bin_last`` hold. ``bin_valid`` never falls without a
 transfer, except at a core reset. Each A-scan is 512 pairs in order of bin
 number, and A-scans leave in the order of their sweeps. With ``bin_ready``
-held high the block sends one pair every cycle of its output stage. ``bin_ready`` may fall in any cycle,
-including the one in which the last pair leaves; the next A-scan then waits.
+high from 14 cycles before the first pair, the 512 pairs leave on consecutive
+cycles, and each cycle of ``bin_ready`` low from then on delays the last pair
+by one cycle at most. ``bin_ready`` may fall in any cycle, including the one
+in which the last pair leaves. The next A-scan then waits.
 
 The latency of an A-scan is counted from the cycle of its sweep's last
 sample to the cycle in which its last pair leaves. With ``bin_ready`` high,
-and with sweep starts at least 10,000 cycles apart, it is at most 8,000
-cycles. Sweeps that come faster queue behind the A-scan in processing, and
-their latency grows by the wait.
+and with the 1,024th samples of consecutive sweeps at least 8,000 cycles
+apart, it is at most 8,000 cycles. Sweeps of 1,024 consecutive samples whose
+starts are at least 10,000 cycles apart meet this. Sweeps that come faster
+queue behind the A-scan in processing, and their latency grows by the wait.
 
 AHB-Lite slave
 --------------
@@ -170,8 +186,11 @@ A transfer is taken in the address phase when ``hsel``, ``hready`` and
 ``htrans[1]`` are all high. IDLE and BUSY get a zero-wait OKAY. A transfer
 with ``hsize`` other than 2 gets the two-cycle ERROR response and has no
 effect. A word transfer inserts wait states while it crosses to the core
-domain and back, about six ``hclk`` cycles, and ends with OKAY unless a rule
-below gives ERROR. ``haddr[1:0]`` is ignored.
+domain and back, five or six on an idle bus. One that follows another word
+transfer at once inserts up to eight, because the slave first waits for the
+acknowledge to fall. A word transfer inserts at most eight wait states when
+no reset meets it, and ends with OKAY unless a rule below gives ERROR.
+``haddr[1:0]`` is ignored.
 
 Every register access is made in the core domain through a four-phase
 request and acknowledge handshake. The address, write data and direction are
@@ -209,7 +228,10 @@ Registers
 All registers are 32 bits and live in the core domain. ``rst_n`` returns them
 to their reset values. ``hresetn`` alone leaves them intact. Reads have no side
 effects. Unmapped addresses read as zero and ignore writes, with OKAY. Writes
-to read-only registers are ignored, with OKAY.
+to read-only registers are ignored, with OKAY. Bits that the table does not
+name read as 0 and ignore writes. A counter or ``STATUS`` field follows the
+port event that changes it within the lag, in ``clk`` cycles, that its row
+gives.
 
 .. list-table::
    :header-rows: 1
@@ -242,22 +264,29 @@ to read-only registers are ignored, with OKAY.
      - 0
      - Bit 0 ``INIT_DONE`` (RO), bit 1 ``DROP_BUSY`` (W1C), bit 2
        ``DROP_SHORT`` (W1C), bits 6:4 set 0 state (RO), bits 10:8 set 1
-       state (RO)
+       state (RO). ``INIT_DONE`` is 1 once the clear after ``rst_n`` has
+       ended, and stays 1 until the next ``rst_n``. ``DROP_BUSY`` and
+       ``DROP_SHORT`` are set within 6 cycles of the ``smp_start`` at the
+       pin. A set shows FULL within 24 cycles of its 1,024th sample, and
+       PROCESSING within 40 of it when the datapath is idle.
    * - 0x010
      - ``SWEEPS_ACCEPTED``
      - RO
      - 0
-     - Sweeps whose 1,024 samples were gridded
+     - Sweeps whose 1,024 samples were gridded, counted within 24 cycles of
+       the 1,024th sample
    * - 0x014
      - ``SWEEPS_DROPPED``
      - RO
      - 0
-     - Sweeps dropped at their start or ended early
+     - Sweeps dropped at their start or ended early, counted within 6 cycles
+       of the ``smp_start`` at the pin
    * - 0x018
      - ``ASCANS_DONE``
      - RO
      - 0
-     - A-scans whose last pair has left
+     - A-scans whose last pair has left, counted within 6 cycles of its
+       transfer
    * - 0x100 + 8k
      - ``CAL0_Dk_LO``
      - RW
@@ -338,20 +367,24 @@ Where requests meet
        case if it writes a ``COMMIT`` bit only while that bit reads 0.
    * - Write to a staging register while its ``COMMIT`` bit is set
      - ERROR, register unchanged
+   * - Write to a staging register in the same cycle as the accepted
+       ``smp_start`` that takes its set
+     - ERROR, register unchanged
    * - ``COMMIT.DISP`` set while a dispersion pass runs
      - No effect on that pass; its values came with its sweep
    * - AHB access while ``rst_n`` is low, or a core reset during the access
-     - ERROR, except in the case of the next row. A write is applied whole or
+     - ERROR by the fifth ``hclk`` edge after ``rst_n`` falls, except in the
+       case of the next row. A write is applied whole or
        not at all. The slave raises no new request until the acknowledge has
        fallen.
    * - Core reset after the core has acknowledged the access, with the
        acknowledge already sampled by the slave on ``hclk`` (high at the last
        ``hclk`` edge before ``rst_n`` falls)
      - The access was applied in the core before the reset and completes as
-       it would have without it. The slave ends the wait at the same edge,
-       which is the first or second ``hclk`` edge after ``rst_n`` falls. A
-       read returns its data with OKAY, and a write gets OKAY, or ERROR if
-       its staging register was locked.
+       it would have without it. The slave drives ``hreadyout`` high at the
+       first or second ``hclk`` edge after ``rst_n`` falls, and the data
+       phase ends at the next edge. A read returns its data with OKAY, and a
+       write gets OKAY, or ERROR if its staging register was locked.
    * - ``hresetn`` during an access
      - The access ends unseen by the master. A write is applied whole or not
        at all. Register contents are kept.
@@ -360,8 +393,9 @@ Where requests meet
    * - First transfer after the core leaves reset
      - ERROR if its address phase is sampled at one of the first three
        ``hclk`` edges after ``rst_n`` rises, completed normally from the
-       fourth. A request that
-       was high through the reset is ignored until it has been seen low.
+       fourth. A transfer at the third edge that is in the first cycle after
+       ``hresetn`` rises completes normally. A request that was high through
+       the reset is ignored until it has been seen low.
    * - Read and write of one bank address in one cycle (gridding)
      - The read data is taken from the in-flight write, never from the
        macro
@@ -373,7 +407,8 @@ Where requests meet
        to the bin port, with the other set busy
      - The set of that A-scan is FREE once its last pair has been read and
        cleared, before that pair leaves, so the sweep is accepted into it.
-       With ``bin_ready`` low the window lasts until the pairs have left. The
+       The output stage reads at most 14 pairs ahead of the bin port. With
+       ``bin_ready`` low the window lasts until the pairs have left. The
        Specification gives the cycle count in its section on bank sets.
    * - ``smp_start`` on two consecutive cycles
      - The first sweep is short and dropped; the second is judged as usual

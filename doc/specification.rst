@@ -63,8 +63,11 @@ each scan chain shifts on the clock of its domain.
 ``rst_n`` resets the core domain. It asserts asynchronously and is released
 through a two-flop reset synchronizer, and the core leaves reset on the second
 ``clk`` edge after ``rst_n`` rises. ``test_mode`` bypasses the synchronizer.
-``hresetn`` resets the fabric domain. It is synchronous to ``hclk``, and the
-AHB slave uses it directly as a synchronous input. The configuration registers
+``hresetn`` resets the fabric domain. It asserts asynchronously and is
+released synchronously to ``hclk``. The AHB slave takes it directly at the
+asynchronous resets of its flops with a reset, so ``hreadyout`` goes high and
+``hresp`` to OKAY as soon as it falls, and its release is timed as recovery
+and removal with the AHB input budget (9.0 ns). The configuration registers
 are in the core domain.
 
 A core reset alone has these effects:
@@ -260,8 +263,14 @@ off, ``A_DLY`` and ``B_DLY`` are tied to 1, and ``MEN`` is held low while
        before that pair has left
 
 A sweep takes a FREE set. If both are FREE it takes the one after the set
-taken last. The short-sweep clear uses port B only and can run while the
-other set is processed.
+taken last, and after ``rst_n`` the first sweep takes set 0. The short-sweep
+clear uses port B only and can run while the other set is processed.
+
+The clear after ``rst_n`` lets a start be accepted first at the 513th ``clk``
+edge after the core leaves reset. After a short sweep, the sweep's writes in
+flight land before its set is cleared, so the set first takes a start 522
+cycles after the ``smp_start`` that ended the sweep, and starts 512 to 521
+cycles after it find the set still in INIT.
 
 A processed set is released when its words are cleared, not when its
 A-scan has left. The output stage writes zero over each pair as it takes it
@@ -269,8 +278,10 @@ from the banks, and the set becomes FREE two cycles after the zero write of
 the last pair. That pair is then still in the output pipeline or the skid
 buffer. With ``bin_ready`` held high through the A-scan, a ``smp_start`` is
 accepted into the set from nine cycles before the cycle in which the last
-pair transfers. While ``bin_ready`` is low the last pairs can wait at the
-port for any length of time, and the set stays FREE meanwhile. A sweep start
+pair transfers. The output stage reads at most 14 pairs ahead of the bin
+port, so with ``bin_ready`` low the set becomes FREE once 14 pairs or fewer
+are still to leave, never with 15. The last pairs can then wait at the port
+for any length of time, and the set stays FREE meanwhile. A sweep start
 in that window is therefore accepted, and not dropped with ``DROP_BUSY``. No
 data is at risk, because the words are already zero and the pairs in flight
 no longer read the banks. The other set, if it is FULL, still starts
@@ -737,8 +748,8 @@ are selected by ``+test=NAME`` and take about 6 s together on the RTL.
 
 ``process_cycles`` is taken from STATUS polls, because the start of a pass is
 not visible at the ports. It is an upper bound, up to about 20 cycles high.
-The latency limit is checked where sweep starts are at least 10,000 cycles
-apart.
+The latency limit is checked where the 1,024th samples of consecutive
+sweeps are at least 8,000 cycles apart.
 
 .. list-table::
    :header-rows: 1
