@@ -279,3 +279,39 @@ Overflow is from global routing, and area is the standard-cell area.
      - 0
      - pass (sign-off, with the extra rules); SIGNOFF PASS
      - 1,109,928 recovered (60.0% of the core with spares)
+   * - r28, ``make signoff`` from an empty ``build/``: the block rebuilt beside the derivative's build
+     - ``f39ab8b``
+     - GDS after two ECO rounds, whole sign-off run, every database r27's bit for bit; every project check passed
+     - +0.243 (sign-off), +0.053 with fill as ground
+     - 0
+     - +0.034 (sign-off), +0.056 with fill
+     - 0
+     - pass (sign-off, with the extra rules); SIGNOFF PASS
+     - 1,109,928 recovered (60.0% of the core with spares)
+   * - r29, ``make signoff GRADE=7ns`` from an empty ``build/``: the derivative's first run
+     - ``f75b09d``
+     - global route, stopped on overflow at the west macro column's edge; tree stage's estimate +0.04 ns at 7.0 ns, latest clk sink 2.636 ns
+     - +0.04 (tree stage, estimate)
+     - 0 (tree stage)
+     - not read
+     - 71
+     - not run
+     - 1,157,527 at the tree stage
+   * - r30, ``make signoff GRADE=7ns`` from an empty ``build/``: Metal3 kept back 0.3, routing allowed to go on with overflow
+     - ``739f23d``
+     - global route without overflow (6.77 m); its repair met setup at -2.049 ns and hold at -1.869 ns, and OpenROAD stopped in its incremental routing (DRT-9419)
+     - -2.049 (global route, before repair)
+     - not read
+     - -1.869 (global route), -1.224 when it stopped
+     - 0
+     - not run
+     - not read
+   * - r32, ``make signoff GRADE=7ns`` from an empty ``build/``: the derivative's build unchanged since r30, with make's status now kept
+     - ``da6060d``
+     - as r30, figure for figure: 6,772,759 um of global route without overflow, the same repair and the same DRT-9419 stop; make exited 2 and sign-off did not run
+     - -2.049 (global route, before repair), -0.639 after it
+     - -88.0 before repair, -31.3 after
+     - -1.869 (global route), -1.224 when it stopped
+     - 0
+     - not run
+     - not read
