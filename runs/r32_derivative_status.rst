@@ -1,8 +1,9 @@
 r32: the derivative's build again, with make's status kept
 ==========================================================
 
-``make signoff GRADE=7ns CORES=8`` from an empty ``build/`` in a fresh clone
-at ``da6060d`` ran from 03:41 to 04:46, beside r31. The derivative's RTL,
+``make signoff GRADE=7ns CORES=6`` from an empty ``build/`` in a fresh clone
+at ``da6060d`` ran from 03:41 to 04:46, beside r31. The flow's stages keep
+their pinned 8 threads, and ``CORES`` sets only sign-off's. The derivative's RTL,
 constraints and flow are r30's (``739f23d``). The commit changes only how
 ``make signoff`` reports: sign-off's status and the checks' are now kept.
 
