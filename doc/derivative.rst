@@ -100,9 +100,11 @@ Status
 ------
 
 The derivative is not signed off. Its design, bench and coverage pass at
-7.0 ns (latency 7,764 cycles, processing 7,778 cycles), and two runs of
-``make signoff GRADE=7ns`` stopped at global routing (``runs/r29_derivative_first.rst``,
-``runs/r30_derivative_second.rst``).
+7.0 ns (latency 7,764 cycles, processing 7,778 cycles), and three runs of
+``make signoff GRADE=7ns`` stopped at global routing before sign-off
+(``runs/r29_derivative_first.rst``, ``runs/r30_derivative_second.rst``,
+``runs/r32_derivative_status.rst``). r32 repeated r30 figure for figure on
+the same build, and make exited 2.
 
 .. list-table::
    :header-rows: 1

@@ -306,6 +306,15 @@ Overflow is from global routing, and area is the standard-cell area.
      - 0
      - not run
      - not read
+   * - r31, ``make signoff`` from an empty ``build/``: the block with make's status kept
+     - ``da6060d``
+     - GDS after two ECO rounds, whole sign-off run, every database r27's bit for bit; every project check passed; make exited 0 ("JUDGED sign-off exit 0, project checks exit 0")
+     - +0.243 (sign-off), +0.053 with fill as ground
+     - 0
+     - +0.034 (sign-off), +0.056 with fill
+     - 0
+     - pass (sign-off, with the extra rules); SIGNOFF PASS
+     - 1,109,928 recovered (60.0% of the core with spares)
    * - r32, ``make signoff GRADE=7ns`` from an empty ``build/``: the derivative's build unchanged since r30, with make's status now kept
      - ``da6060d``
      - as r30, figure for figure: 6,772,759 um of global route without overflow, the same repair and the same DRT-9419 stop; make exited 2 and sign-off did not run

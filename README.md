@@ -15,17 +15,18 @@ and builds each bank from two 256x32 two-port macros (`doc/derivative.rst`).
 builds the derivative into `build/7ns/` with its own sign-off configuration,
 `signoff/redwing_nufft_7ns.toml`, and design JSON, `design_7ns.json`.
 
-![Routed layout of runs r27 and r28](runs/r27_routed.png)
+![Routed layout of runs r27, r28 and r31](runs/r27_routed.png)
 
-**8.0 ns block: `make signoff` from an empty `build/` at commit `f39ab8b`
-(run r28, record in `runs/r28_clean_run.rst`) gave SIGNOFF PASS with the
-filled layout, and every project check passed, those of `364ced3` among
-them, and `signoff run --release` passed on it (29 passed).** r28's layout
-is bit for bit r27's (commit `ff824a6`, release 1.4), and the flow at
-`2082e00`, whose derivative settings leave the block alone, builds the same
-floorplan, placement, tree and routed databases again (the ECO was not rerun
-there). The figures below and the `redwing_nufft` rows of `runs/signoff.csv`
-are r27's and r28's alike. Release 1.4 (tag `v1.4`, `doc/release.rst`) is r27's
+**8.0 ns block: `make signoff` from an empty `build/` at commit `da6060d`
+(run r31, record in `runs/r31_clean_run.rst`) gave sign-off's verdict line
+"SIGNOFF PASS redwing_nufft: 28 passed" with the filled layout, every
+project check passed, and make exited 0 ("JUDGED sign-off exit 0, project
+checks exit 0").** From `da6060d` on, `make signoff` exits with the worse
+of sign-off's status and the checks' status, so a failed sign-off fails it.
+r31's layout is bit for bit r27's (commit `ff824a6`, release 1.4) and r28's
+(`f39ab8b`), on which `signoff run --release` passed (29 passed). The
+figures below and the `redwing_nufft` rows of `runs/signoff.csv` are r27's,
+r28's and r31's alike. Release 1.4 (tag `v1.4`, `doc/release.rst`) is r27's
 layout with its hand-off views, which passed their read-back, and `signoff run
 --release` passed on it (29 passed). Release 1.3 (tag `v1.3`) is r25's layout
 at `51131b4`, the first filled one.
@@ -39,7 +40,10 @@ in the stage's repair and an OpenROAD error in its incremental routing
 At the tree stage the derivative met 7.0 ns at the flow's estimate
 (+0.04 ns), and its SRAM read paths were not among the worst, but its latest
 `clk` sink came at 2.636 ns, 0.18 ns after the block's, so its insertion
-delay would miss 2.7 ns. Its design, bench and coverage pass at 7.0 ns
+delay would miss 2.7 ns. r32 (`da6060d`, `runs/r32_derivative_status.rst`)
+ran the same build again and repeated r30 figure for figure, and `make
+signoff GRADE=7ns` exited 2 at the global route, before sign-off. Its
+design, bench and coverage pass at 7.0 ns
 (`make function-derivative`, latency 7,764 and processing 7,778 cycles).
 `runs/signoff.csv` holds only the block's rows (name `redwing_nufft`), since
 no derivative run has reached sign-off to record its own.
@@ -83,35 +87,35 @@ Figures of the 8.0 ns block come from the runs named in the last column
 (records in `runs/`), on the RTL of commit `fe94236`, whose gates have not
 changed since (later RTL commits add the derivative's bank halves behind a
 define and correct a comment). r27 is the run of commit `ff824a6`, and r28,
-of commit `f39ab8b`, made the same layout bit for bit and the same sign-off
-figures. Sign-off times the layout without its fill; the figures
+of commit `f39ab8b`, and r31, of commit `da6060d`, made the same layout bit
+for bit and the same sign-off figures. Sign-off times the layout without its fill; the figures
 marked "with fill" are the project's `fill_timing` check, which extracts the
 fill as ground.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` | 8.0 ns, setup at 1.08 V 125 C with 5% OCV | met at sign-off, +0.243 ns worst (`func`, slow); +0.053 ns with fill | r27, r28 |
-| Fabric clock `hclk` | 20.0 ns | met at sign-off and with fill | r27, r28 |
-| Scan shift and capture | 40 ns | met at sign-off (`shift`, slow: +10.25 ns; +8.78 ns with fill) | r27, r28 |
-| Hold | fast corner, 50 ps uncertainty | met at sign-off, +0.034 ns (`func` and `shift`); +0.056 ns with fill | r27, r28 |
-| Ports | budgets of the Interface note | met at sign-off in both modes | r27, r28 |
-| Clock insertion | at most 2.7 ns | 2.678 ns (`clk`), 0.734 ns (`hclk`), sign-off parasitics, slow; 2.690 ns with fill | r27, r28 |
-| Clock skew | within 0.6 ns | 0.584 ns (`clk`), 0.184 ns (`hclk`); 0.574 ns with fill | r27, r28 |
-| Clock-pin slew | 150 ps at typical | met at sign-off, worst 104.8 ps; 106.0 ps with fill | r27, r28 |
-| Slew, capacitance, fanout | Liberty's and the SDC's | met at sign-off; worst capacitance 43.6 of 64 fF at an SRAM pin, every cell under 68% of its limit; 9.1 fF of slack with fill (`shift`) | r27, r28 |
-| Density | the kit's rules on the block alone, TopMetal2 left to the chip | met on every filled layer; lowest Activ 35.98% (minimum 35%), Metal2 37.79%, lowest window 30.91% (Metal2) | r27, r28 |
-| Outline | 1.5:1 at 54% starting utilization | die 2,466.00 x 1,644.00 um, 54.0%; 60.0% after routing | r02, r27, r28 |
-| Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | held by `make floorplan-check`; nothing on TopMetal2 (TM2.bR check) | r02, r27, r28 |
-| Static IR drop | within 3% per rail | 0.062% on `VDD` (0.748 mV), 0.084% on `VSS` (1.011 mV), static, fed at the block's 34 TopMetal1 pin shapes of each rail | r27, r28 |
-| Idle power | at most 15% of sustained | 7.27% (standard cells, routed, sign-off parasitics) | r27, r28 |
-| Half-rate power | at most 65% of sustained | 54.09% | r27, r28 |
-| Sustained power | (reported) | 32.24 mW standard cells (r25: 34.36 mW) and 16.92 mW SRAM (estimate, typical model); sign-off's figure 48.42 mW | r27, r28 |
-| Cell area | (reported; release 1.4 goal: 5% under r25) | 1,109,928 um2 of standard cells but fill, decap and spares, 6.5% under r25 | r27, r28 |
-| Decoupling | (reported) | 9,206 `sg13g2_decap_8` and 2,143 `sg13g2_decap_4`, 370 pF | r27, r28 |
-| Spare cells | (reported) | 540 in 36 groups, 1% of the logic | r27, r28 |
-| Gated flops | at least 90% | 99.38% | r27, r28 |
-| Latency | at most 8,000 cycles | 7,764 cycles (`bench_latency_cycles`) | r02, r27, r28 |
-| Processing | at most 10,000 cycles | 7,761 cycles (`bench_process_cycles`) | r02, r27, r28 |
+| Core clock `clk` | 8.0 ns, setup at 1.08 V 125 C with 5% OCV | met at sign-off, +0.243 ns worst (`func`, slow); +0.053 ns with fill | r27, r28, r31 |
+| Fabric clock `hclk` | 20.0 ns | met at sign-off and with fill | r27, r28, r31 |
+| Scan shift and capture | 40 ns | met at sign-off (`shift`, slow: +10.25 ns; +8.78 ns with fill) | r27, r28, r31 |
+| Hold | fast corner, 50 ps uncertainty | met at sign-off, +0.034 ns (`func` and `shift`); +0.056 ns with fill | r27, r28, r31 |
+| Ports | budgets of the Interface note | met at sign-off in both modes | r27, r28, r31 |
+| Clock insertion | at most 2.7 ns | 2.678 ns (`clk`), 0.734 ns (`hclk`), sign-off parasitics, slow; 2.690 ns with fill | r27, r28, r31 |
+| Clock skew | within 0.6 ns | 0.584 ns (`clk`), 0.184 ns (`hclk`); 0.574 ns with fill | r27, r28, r31 |
+| Clock-pin slew | 150 ps at typical | met at sign-off, worst 104.8 ps; 106.0 ps with fill | r27, r28, r31 |
+| Slew, capacitance, fanout | Liberty's and the SDC's | met at sign-off; worst capacitance 43.6 of 64 fF at an SRAM pin, every cell under 68% of its limit; 9.1 fF of slack with fill (`shift`) | r27, r28, r31 |
+| Density | the kit's rules on the block alone, TopMetal2 left to the chip | met on every filled layer; lowest Activ 35.98% (minimum 35%), Metal2 37.79%, lowest window 30.91% (Metal2) | r27, r28, r31 |
+| Outline | 1.5:1 at 54% starting utilization | die 2,466.00 x 1,644.00 um, 54.0%; 60.0% after routing | r02, r27, r28, r31 |
+| Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | held by `make floorplan-check`; nothing on TopMetal2 (TM2.bR check) | r02, r27, r28, r31 |
+| Static IR drop | within 3% per rail | 0.062% on `VDD` (0.748 mV), 0.084% on `VSS` (1.011 mV), static, fed at the block's 34 TopMetal1 pin shapes of each rail | r27, r28, r31 |
+| Idle power | at most 15% of sustained | 7.27% (standard cells, routed, sign-off parasitics) | r27, r28, r31 |
+| Half-rate power | at most 65% of sustained | 54.09% | r27, r28, r31 |
+| Sustained power | (reported) | 32.24 mW standard cells (r25: 34.36 mW) and 16.92 mW SRAM (estimate, typical model); sign-off's figure 48.42 mW | r27, r28, r31 |
+| Cell area | (reported; release 1.4 goal: 5% under r25) | 1,109,928 um2 of standard cells but fill, decap and spares, 6.5% under r25 | r27, r28, r31 |
+| Decoupling | (reported) | 9,206 `sg13g2_decap_8` and 2,143 `sg13g2_decap_4`, 370 pF | r27, r28, r31 |
+| Spare cells | (reported) | 540 in 36 groups, 1% of the logic | r27, r28, r31 |
+| Gated flops | at least 90% | 99.38% | r27, r28, r31 |
+| Latency | at most 8,000 cycles | 7,764 cycles (`bench_latency_cycles`) | r02, r27, r28, r31 |
+| Processing | at most 10,000 cycles | 7,761 cycles (`bench_process_cycles`) | r02, r27, r28, r31 |
 | Cells | at most 64,000 planned | 60,553 logic cells (flat, `LANES` = 1) | r02 |
 
 ## What is closed and what is open
@@ -141,7 +145,13 @@ Closed:
   layout, signed off without fill; release 1.1 at `v1.1` is r19's layout; release
   1.0 at `0b4ea28` (tag `v1.0`) had the `clk` insertion delay listed as a
   miss.
-- Sign-off from an empty `build/` with every project check passing: r27
+- Sign-off from an empty `build/` with every project check passing and
+  make's status kept: r31 (`make signoff` at `da6060d`) gave SIGNOFF PASS,
+  every check passed and make exited 0, on r27's layout bit for bit. `make
+  signoff-judge-bad`, in `make test`, fails the judging step on a
+  configuration copy that fails sign-off beside a passing check. Before
+  `da6060d` the sign-off line ignored its own status, so the earlier
+  records rest on the verdict lines they quote. r27
   (`make signoff` at `ff824a6`) passed every group in both modes at three
   corners with the filled layout, DRC with the kit's extra rules among them:
   SIGNOFF PASS. Its ECO ended after two rounds, and `make checks` passed the
@@ -250,7 +260,8 @@ Open:
     times it as sign-off does and holds it to every timing limit. Grounded
     fill bounds the effect from above. On r27 the fill took setup from
     +0.243 to +0.053 ns and moved `clk` insertion from 2.678 to 2.690 ns.
-    The probe, run again for r26 with signoff 1.6d, gave the same figures.
+    The probe, run again for r26 and for r31 with signoff 1.6d, gave the
+    same figures.
   - `antenna_strict`: sign-off's antenna check is OpenROAD's
     `check_antennas` on the final database, which takes the gate areas of
     the cell and SRAM views, and its DRC runs no antenna deck. The kit's own
@@ -263,7 +274,7 @@ Open:
     by layer, and stands in for that part. It passes on r19's, r23's and
     r25's layouts, and found five SRAM input gates over the ratio on r13's GDS
     (release 1.0), four on r16's and four gate polygons of a logic net on
-    r22's. The sign-off command is still 1.6d, and its closing guide still
+    r22's, and none on r27's and r31's. The sign-off command is still 1.6d, and its closing guide still
     says that sign-off does not see these antennas.
   - `density`: sign-off's density option (`[decks] density = true`) runs the
     kit's density deck on the block's GDS and holds TopMetal2 to the chip's
@@ -271,7 +282,8 @@ Open:
     chip, and it has no setting that leaves a layer out. On r25's GDS its
     only marker was TM2.c. The option stays off, and the project's density
     check (`make check-density`), which runs the same deck and judges every
-    layer but TopMetal2, stands in.
+    layer but TopMetal2, stands in. Run again on r31's GDS (signoff 1.6d),
+    the option's only marker was again TM2.c.
 - Sign-off's `antenna` check reads the final database, whose antenna rules
   the flow has scaled to 95% of the kit's, so it judges every layout from
   r23 on (r27 among them) at 95% of the kit's ratios. The project's
@@ -293,7 +305,8 @@ Open:
   in the slow model than in the netlist (r27's views). Release 1.2's models, written
   without the derate, read up to 0.28 ns (3.5% of the period) too much slack
   on `smp_*` and `bin_ready`.
-- Three mutants survive (r28, as in r27: 29 of 30 and 18 of 20 caught).
+- Three mutants survive (r31, as in r27 and r28: 29 of 30 and 18 of 20
+  caught).
   Two change nothing that any input can reach (the
   clear address is already 0 when a clear begins; a pool select register is
   always loaded before it is read), and one is in the stride doubling of the
@@ -352,3 +365,16 @@ to sign-off's verdict. Every target takes `GRADE=7ns` for the derivative, which 
 | `make check-selftest` | Each project check on its bad input |
 | `make report-ports` | Worst slack of each interface on a database |
 | `make model-test` | The model's own tests |
+
+## Run scripts
+
+The scripts in `runs/` are probes and trials outside the build and CI. Each
+reads the layout named here, built by `make` at that commit.
+
+| Script | Layout and commit | Record |
+|---|---|---|
+| `runs/r22_antenna_diodes.tcl` | r22's routed base database, `f535117` | `runs/r22_clean_run.rst` |
+| `runs/r23_antenna_margin_trial.tcl`, `runs/antenna_near.py` | r22's final ECO database, `f535117` | `runs/r23_clean_run.rst` |
+| `runs/r24_fill_probe.sh`, `runs/r24_fill_probe.tcl` | a small database of its own, at any commit; run again for r31 | `runs/r24_fill.rst`, `runs/r31_clean_run.rst` |
+| `runs/r26_hold_modes.tcl` | r26's and r27's final databases, `1a68252` and `ff824a6` | `runs/r26_area_power.rst`, `runs/r27_clean_run.rst` |
+| `runs/r27_at_7ns.sh`, `runs/r27_at_7ns.tcl`, `runs/r27_at_7ns.py` | r27's build, `ff824a6` | `runs/r27_at_7ns.rst` |
